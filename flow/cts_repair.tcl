@@ -8,6 +8,17 @@ source $::env(CHANNEL_SDC)
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------------
+# Far leaves and SRAM clock taps
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] clock_fix.tcl]
+split_far_leaves
+estimate_parasitics -placement
+tap_sram_clocks
+detailed_placement
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
 # axi_clk against clk
 # ----------------------------------------------------------------------------
 

@@ -1,0 +1,228 @@
+# ============================================================================
+# clock_fix.tcl: local leaf buffers and early SRAM clock taps after the tree
+# ============================================================================
+
+# Sourced by cts_repair.tcl once the tree is built and the SDC read again.
+# Procedures shared with the hook are global, since ORFS sources hooks inside
+# a procedure.
+
+# ----------------------------------------------------------------------------
+# Far leaves
+# ----------------------------------------------------------------------------
+
+# The tree builder puts the leaf buffers of a gated branch at the points of
+# its H-tree, and where such a point falls in an SRAM the legalizer moves the
+# buffer to the far side of it. In run r05 the leaf wires then ran 200 to
+# 250 um around OE0 and OE1, and the extracted slew at 129 clock pins reached
+# 345 ps at the typical corner, against a limit of 150 ps, while the
+# placement estimate showed 87 ps. Sinks further than ::leaf_reach from their
+# driver get a buffer of their own at the centre of each group of them.
+set ::leaf_reach   70.0
+set ::leaf_group   50.0
+set ::leaf_fanout  8
+set ::leaf_cell    sg13g2_buf_8
+
+proc ::iterm_xy {iterm} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [$iterm getAvgXY] found x y
+  if {!$found} {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+
+proc ::manhattan {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+proc ::net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# Nets that drive register clock pins, with those pins
+proc ::clock_leaf_nets {} {
+  set block [ord::get_db_block]
+  set leaves [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set name [get_full_name $pin]
+    set slash [string last / $name]
+    set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} continue
+    set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    dict lappend leaves [[$iterm getNet] getName] $iterm
+  }
+  return $leaves
+}
+
+proc ::split_far_leaves {} {
+  set block [ord::get_db_block]
+  set added 0
+  set nets 0
+  dict for {net_name sinks} [::clock_leaf_nets] {
+    set net [$block findNet $net_name]
+    set driver [::net_driver $net]
+    if {$driver eq "NULL"} continue
+    set origin [::iterm_xy $driver]
+    set far {}
+    foreach iterm $sinks {
+      set xy [::iterm_xy $iterm]
+      if {[::manhattan $origin $xy] > $::leaf_reach} {
+        lappend far [list $iterm $xy [::manhattan $origin $xy]]
+      }
+    }
+    if {![llength $far]} continue
+    incr nets
+    # Farthest first; each group takes the sinks near its seed.
+    set far [lsort -real -decreasing -index 2 $far]
+    while {[llength $far]} {
+      set seed [lindex $far 0 1]
+      set group {}
+      set rest {}
+      foreach entry $far {
+        if {[llength $group] < $::leaf_fanout && [::manhattan $seed [lindex $entry 1]] <= $::leaf_group} {
+          lappend group $entry
+        } else {
+          lappend rest $entry
+        }
+      }
+      set far $rest
+      set sx 0.0
+      set sy 0.0
+      set pins {}
+      foreach entry $group {
+        set sx [expr {$sx + [lindex $entry 1 0]}]
+        set sy [expr {$sy + [lindex $entry 1 1]}]
+        set iterm [lindex $entry 0]
+        lappend pins [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      }
+      set n [llength $group]
+      insert_buffer -net $net_name -load_pins $pins -buffer_cell $::leaf_cell \
+        -location [list [expr {$sx / $n}] [expr {$sy / $n}]] \
+        -buffer_name clkleaf_$added -net_name clkleaf_net_$added
+      incr added
+    }
+  }
+  utl::info FLW 940 "$added leaf buffers for the far sinks of $nets clock nets"
+  return $added
+}
+
+# ----------------------------------------------------------------------------
+# SRAM clock taps
+# ----------------------------------------------------------------------------
+
+# The tree builder clocked the SRAMs up to 471 ps after the registers that
+# capture their read data (run r05, extracted), which takes that time from
+# the read path. Each SRAM's clock pins are moved to a buffer of their own,
+# fed from the first net up the tree whose arrival, plus the buffer, lies
+# ::sram_lead ahead of the mean arrival at the capture registers.
+set ::sram_lead     0.10
+set ::sram_buffer   0.12
+set ::sram_masters  {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist}
+
+proc ::slow_arrival {pin} {
+  # Arrivals are read from the timing graph, so it is brought up to date.
+  sta::worst_slack_cmd max
+  set times [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise]
+  if {![dict exists $times clk slow]} {
+    return ""
+  }
+  return [sta::time_sta_ui [dict get $times clk slow]]
+}
+
+proc ::capture_mean {inst_name} {
+  set total 0.0
+  set count 0
+  foreach cell [get_fanout -from [get_pins $inst_name/A_DOUT*] -endpoints_only -only_cells -flat] {
+    foreach pin [get_pins -of_objects $cell -filter "is_clock"] {
+      set arrival [::slow_arrival $pin]
+      if {$arrival ne ""} {
+        set total [expr {$total + $arrival}]
+        incr count
+      }
+    }
+  }
+  if {$count == 0} {
+    return ""
+  }
+  return [expr {$total / $count}]
+}
+
+proc ::tap_sram_clocks {} {
+  set block [ord::get_db_block]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ni $::sram_masters} continue
+    set name [$inst getName]
+    set clock_iterms [list [$inst findITerm A_CLK] [$inst findITerm B_CLK]]
+    set mean [::capture_mean $name]
+    if {$mean eq ""} {
+      utl::warn FLW 941 "$name: no capture register with a clk arrival"
+      continue
+    }
+    set arrival [::slow_arrival [get_pins $name/A_CLK]]
+    set target [expr {$mean - $::sram_lead}]
+    if {$arrival ne "" && $arrival <= $target} {
+      utl::info FLW 942 [format "%s: clock at %.3f ns, capture mean %.3f ns, left" $name $arrival $mean]
+      continue
+    }
+    # Up the tree through buffers: the net feeding each buffer, with the
+    # arrival at that buffer's input.
+    set net [[lindex $clock_iterms 0] getNet]
+    set chosen NULL
+    set chosen_arrival ""
+    for {set level 0} {$level < 12} {incr level} {
+      set driver [::net_driver $net]
+      if {$driver eq "NULL"} break
+      set dinst [$driver getInst]
+      if {![string match sg13g2_buf_* [[$dinst getMaster] getName]]} break
+      set input [$dinst findITerm A]
+      set up [$input getNet]
+      if {$up eq "NULL"} break
+      set up_arrival [::slow_arrival [get_pins "[$dinst getName]/A"]]
+      if {$up_arrival eq ""} break
+      set loads 0
+      foreach iterm [$up getITerms] {
+        if {[$iterm isInputSignal]} {
+          incr loads
+        }
+      }
+      set net $up
+      if {$loads >= $::leaf_fanout} continue
+      set chosen $up
+      set chosen_arrival $up_arrival
+      if {$up_arrival + $::sram_buffer <= $target} break
+    }
+    if {$chosen eq "NULL"} {
+      utl::warn FLW 943 "$name: no net up the tree to tap"
+      continue
+    }
+    # The pins are moved by the timer's own edits, so that the estimated
+    # parasitics follow them.
+    set pins {}
+    foreach iterm $clock_iterms {
+      set pin [get_pins "$name/[[$iterm getMTerm] getName]"]
+      if {[$iterm getNet] ne "NULL"} {
+        disconnect_pin [[$iterm getNet] getName] $pin
+      }
+      connect_pin [$chosen getName] $pin
+      lappend pins $pin
+    }
+    estimate_parasitics -placement
+    lassign [::iterm_xy [lindex $clock_iterms 0]] x y
+    insert_buffer -net [$chosen getName] -load_pins $pins -buffer_cell $::leaf_cell \
+      -location [list $x $y] -buffer_name clksram_$moved -net_name clksram_net_$moved
+    estimate_parasitics -placement
+    incr moved
+    utl::info FLW 944 [format "%s: clock was at %.3f ns, capture mean %.3f ns; tapped from %s at %.3f ns" \
+      $name $arrival $mean [$chosen getName] $chosen_arrival]
+  }
+  return $moved
+}
