@@ -337,20 +337,23 @@ module ewc_pairing
   logic             marker_due;
   logic             marker_sent;
 
+  // Both pairs of limits are compared at once and the gap tag selects the
+  // results, so that the tag drives four 2:1 selects instead of the 56 limit
+  // bits ahead of the comparators (the worst setup path of runs r04 to r06).
   for (genvar i = 0; i < 4; i++) begin : g_check
-    logic [13:0] limit_min;
-    logic [13:0] limit_max;
-    logic [14:0] below_difference;
-    logic [14:0] above_difference;
-    logic        below;
-    logic        above;
+    logic below_gap;
+    logic above_gap;
+    logic below_width;
+    logic above_width;
+    logic below;
+    logic above;
 
-    assign limit_min        = tag_gap[5][i] ? gap_min : width_min;
-    assign limit_max        = tag_gap[5][i] ? gap_max : width_max;
-    assign below_difference = {1'b0, stage5_width[i]} - {1'b0, limit_min};
-    assign above_difference = {1'b0, limit_max} - {1'b0, stage5_width[i]};
-    assign below            = below_difference[14];
-    assign above            = above_difference[14];
+    assign below_gap   = stage5_width[i] < gap_min;
+    assign above_gap   = stage5_width[i] > gap_max;
+    assign below_width = stage5_width[i] < width_min;
+    assign above_width = stage5_width[i] > width_max;
+    assign below       = tag_gap[5][i] ? below_gap : below_width;
+    assign above       = tag_gap[5][i] ? above_gap : above_width;
 
     assign outside[i]     = tag_valid[5] & tag_pair[5][i] & (below | above);
     assign lane_record[i] = {tag_gap[5][i], tag_column_axis[5][i], !below, 2'(i), stage5_sector[i], stage5_width[i]};
