@@ -29,6 +29,7 @@ DETAIL_INPUTS    =
 CTS_INPUTS       = flow/cts_repair.tcl flow/clock_fix.tcl
 GRT_INPUTS       = flow/route.mk
 ROUTE_INPUTS     =
+ECO_INPUTS       = flow/eco.tcl
 FINISH_INPUTS    =
 VIEWS_INPUTS     = flow/views.tcl constraints/ewc_shift.sdc
 
@@ -41,14 +42,15 @@ DETAIL_HASH    := $(call chain_hash,$(PLACE_HASH),$(DETAIL_INPUTS))
 CTS_HASH       := $(call chain_hash,$(DETAIL_HASH),$(CTS_INPUTS))
 GRT_HASH       := $(call chain_hash,$(CTS_HASH),$(GRT_INPUTS))
 ROUTE_HASH     := $(call chain_hash,$(GRT_HASH),$(ROUTE_INPUTS))
-FINISH_HASH    := $(call chain_hash,$(ROUTE_HASH),$(FINISH_INPUTS))
+ECO_HASH       := $(call chain_hash,$(ROUTE_HASH),$(ECO_INPUTS))
+FINISH_HASH    := $(call chain_hash,$(ECO_HASH),$(FINISH_INPUTS))
 VIEWS_HASH     := $(call chain_hash,$(FINISH_HASH),$(VIEWS_INPUTS))
 
 STAMPS  = $(BUILD)/stamps
 RESULTS = $(BUILD)/results
 VIEWS   = $(BUILD)/views
 
-.PHONY: synth floorplan place detail-place cts grt route finish gds views signoff picture \
+.PHONY: synth floorplan place detail-place cts grt route eco finish gds views signoff picture \
         check-floorplan early clean
 
 # ----------------------------------------------------------------------------
@@ -103,12 +105,25 @@ route: $(STAMPS)/route-$(ROUTE_HASH)
 $(STAMPS)/route-$(ROUTE_HASH): $(STAMPS)/grt-$(GRT_HASH)
 	rm -f $(STAMPS)/route-*
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	cp $(RESULTS)/5_route.odb $(RESULTS)/5_3_routed.odb
+	touch $@
+
+# Repair against the extraction of the routed layout, and routing of the
+# changed nets (flow/eco.tcl). It reads 5_3_routed.odb, the router's result,
+# and writes 5_route.odb for the finish stage; a route stage from before the
+# ECO stage existed left no copy, which is then made here.
+eco: $(STAMPS)/eco-$(ECO_HASH)
+
+$(STAMPS)/eco-$(ECO_HASH): $(STAMPS)/route-$(ROUTE_HASH)
+	rm -f $(STAMPS)/eco-*
+	test -f $(RESULTS)/5_3_routed.odb || cp $(RESULTS)/5_route.odb $(RESULTS)/5_3_routed.odb
+	$(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	touch $@
 
 # Final database, netlist and GDS streamed from it
 finish gds: $(STAMPS)/finish-$(FINISH_HASH)
 
-$(STAMPS)/finish-$(FINISH_HASH): $(STAMPS)/route-$(ROUTE_HASH)
+$(STAMPS)/finish-$(FINISH_HASH): $(STAMPS)/eco-$(ECO_HASH)
 	rm -f $(STAMPS)/finish-*
 	$(ORFS) do-finish
 	$(ORFS) do-gds
