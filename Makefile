@@ -108,8 +108,8 @@ $(STAMPS)/route-$(ROUTE_HASH): $(STAMPS)/grt-$(GRT_HASH)
 	cp $(RESULTS)/5_route.odb $(RESULTS)/5_3_routed.odb
 	touch $@
 
-# Repair against the extraction of the routed layout, and routing of the
-# changed nets (flow/eco.tcl). It reads 5_3_routed.odb, the router's result,
+# Repair against the extraction of the routed layout, and a new global and
+# detailed route of every signal net (flow/eco.tcl). It reads 5_3_routed.odb, the router's result,
 # and writes 5_route.odb for the finish stage; a route stage from before the
 # ECO stage existed left no copy, which is then made here.
 eco: $(STAMPS)/eco-$(ECO_HASH)

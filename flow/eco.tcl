@@ -9,7 +9,7 @@
 # ps, and long data nets carried 170 to 260 fF on one- and two-drive cells.
 # This stage extracts the routed layout at the slow and fast corners,
 # balances axi_clk against clk, repairs slew, capacitance, setup and hold,
-# and routes the changed nets again. It writes 5_route.odb for the finish
+# and routes every signal net again. It writes 5_route.odb for the finish
 # stage and keeps the routed input as 5_3_routed.odb.
 
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -120,25 +120,7 @@ if {[llength $balance] > 0} {
 # Repair
 # ----------------------------------------------------------------------------
 
-# Snapshot of every net's pins, masters and places, to find the nets whose
-# wires the repair makes stale.
-proc net_signatures {block} {
-  set signatures [dict create]
-  foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set pins {}
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
-        [$inst getLocation] [$inst getOrient]]
-    }
-    dict set signatures [$net getName] [lsort $pins]
-  }
-  return $signatures
-}
-
 remove_fillers
-set before [net_signatures $block]
 
 if {[info exists removed]} {
   remove_buffers {*}$removed
@@ -148,50 +130,51 @@ repair_design_helper
 repair_timing_helper -setup
 repair_timing_helper -hold
 
+# Shift mode times rst_n and axi_rst_n as synchronous inputs with a minimum
+# input delay of 0, and its hold at the first synchronizer stages is
+# false-pathed in the func mode that the repair reads. On run r05's layout
+# that hold missed by 81 ps at slow on rst_n (run r06). A delay cell goes
+# ahead of each first stage; func mode limits that path only to 7.04 ns.
+foreach {pattern name} {u_reset_sync.stage1_n*/D reset_hold_clk u_axi_reset_sync.stage1_n*/D reset_hold_axi} {
+  set pin  [get_pins $pattern]
+  set net  [get_nets -of_objects $pin]
+  set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+  lassign [$inst getLocation] x y
+  insert_buffer -net [get_full_name $net] -load_pins $pin -buffer_cell sg13g2_dlygate4sd1_1 \
+    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+    -buffer_name $name -net_name ${name}_net
+}
+
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement
 check_placement
 
-# Nets whose pins changed, or whose cells moved or changed master, lose their
-# wires and are routed again. So do the nets on SRAM and port pins: the
-# router reads their stored wires back as non-orthogonal (DRT-1010) and
-# stops, as it did on run r05's database.
-proc edge_net {net} {
-  if {[llength [$net getBTerms]] > 0} {
-    return 1
-  }
-  foreach iterm [$net getITerms] {
-    if {[[[$iterm getInst] getMaster] isBlock]} {
-      return 1
-    }
-  }
-  return 0
-}
-
-set after [net_signatures $block]
-set stale 0
-dict for {name pins} $after {
-  set net [$block findNet $name]
-  if {[dict exists $before $name] && [dict get $before $name] eq $pins && ![edge_net $net]} continue
+# Every signal net is routed again, from a new global route. A detailed
+# route over the stored wires of the unchanged nets was tried on run r05's
+# database and left 425,687 violations after its first pass (shorts on
+# Metal3 and minimum areas on Metal2), with or without their guides; the
+# stored wires of SRAM and port nets also read back as non-orthogonal
+# (DRT-1010). The incremental global route stopped the repair (GRT-0703).
+set cleared 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
+    incr cleared
   }
-  incr stale
 }
-utl::info FLW 952 "$stale nets to route again"
+utl::info FLW 952 "$cleared signal nets to route again"
 
-# Guides for every net from a new global route: the router keeps the wires
-# that are left and routes the rest within the guides. The incremental global
-# route stopped the repair on run r05's database (GRT-0703, no segment at a
-# pin), so the repair runs without it.
 source $::env(FASTROUTE_TCL)
 global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt
+repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT)
+check_placement
 
 # ----------------------------------------------------------------------------
-# Routing of the changed nets, antennas, fill
+# Detailed routing, antennas, fill
 # ----------------------------------------------------------------------------
 
 set route_args {}
@@ -203,7 +186,7 @@ append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 lappend route_args -verbose 1 -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt
 
 detailed_route {*}$route_args
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+for {set round 0} {$round < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) && [check_antennas]} {incr round} {
   repair_antennas
   detailed_route {*}$route_args
 }
