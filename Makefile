@@ -158,8 +158,12 @@ $(STAMPS)/views-$(VIEWS_HASH): $(STAMPS)/finish-$(FINISH_HASH)
 
 # The complete sign-off run, then the project's own checks, which read its
 # report; the run's verdict is the target's exit status.
+# SIGNOFF_ARGS=--record renews runs/signoff.csv, the record that later runs
+# are compared with.
+SIGNOFF_ARGS ?=
+
 signoff: $(STAMPS)/finish-$(FINISH_HASH)
-	signoff run signoff/ewc.toml --out build/signoff/ewc -j $(NUM_CORES); \
+	signoff run signoff/ewc.toml --out build/signoff/ewc -j $(NUM_CORES) $(SIGNOFF_ARGS); \
 	  verdict=$$?; $(MAKE) --no-print-directory checks; exit $$verdict
 
 # Layout picture for the README, from the final database

@@ -24,4 +24,5 @@ r03    9bfe84f                           clock tree  -0.071      -0.111       +0
 r03    9bfe84f                           route       n/a         n/a          n/a       0         0      649,475       ``r03_clock_tree_and_routing.rst``
 r04    9bfe84f                           sign-off    -0.627      -2.938       -0.066    0         0      649,475       ``r04_first_signoff_physical.rst``
 r05    209ca5a                           sign-off    -0.686      -7.655       -0.147    0         0      n/a           ``r05_current_rtl_route.rst``
+r06    209ca5a                           complete    -0.686      -7.655       -0.147    0         0      n/a           ``r06_complete_signoff.rst``
 =====  ================================  ==========  ==========  ===========  ========  ========  =====  ============  ==============================
