@@ -16,8 +16,10 @@
 # 250 um around OE0 and OE1, and the extracted slew at 129 clock pins reached
 # 345 ps at the typical corner, against a limit of 150 ps, while the
 # placement estimate showed 87 ps. Sinks further than ::leaf_reach from their
-# driver get a buffer of their own at the centre of each group of them.
-set ::leaf_reach   70.0
+# driver get a buffer of their own at the centre of each group of them. On
+# the tree of run r07 this gives 514 buffers on 315 clock nets (the far
+# sinks lay 190 to 440 um away); through routing it has not been run yet.
+set ::leaf_reach   100.0
 set ::leaf_group   50.0
 set ::leaf_fanout  8
 set ::leaf_cell    sg13g2_buf_8
@@ -50,13 +52,13 @@ proc ::net_driver {net} {
 proc ::clock_leaf_nets {} {
   set block [ord::get_db_block]
   set leaves [dict create]
+  # The database's instance names escape their brackets and the timer's
+  # don't, so the pins are mapped by the timer's own lookup. A lookup by name
+  # missed every register with a bracket in its name (run r07: sinks 190 to
+  # 440 um from their leaf buffers at the tree).
   foreach pin [all_registers -clock_pins] {
-    set name [get_full_name $pin]
-    set slash [string last / $name]
-    set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
-    if {$inst eq "NULL"} continue
-    set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
+    lassign [sta::sta_to_db_pin $pin] iterm
+    if {$iterm eq "" || $iterm eq "NULL" || [$iterm getNet] eq "NULL"} continue
     dict lappend leaves [[$iterm getNet] getName] $iterm
   }
   return $leaves
