@@ -25,4 +25,12 @@ r03    9bfe84f                           route       n/a         n/a          n/
 r04    9bfe84f                           sign-off    -0.627      -2.938       -0.066    0         0      649,475       ``r04_first_signoff_physical.rst``
 r05    209ca5a                           sign-off    -0.686      -7.655       -0.147    0         0      n/a           ``r05_current_rtl_route.rst``
 r06    209ca5a                           complete    -0.686      -7.655       -0.147    0         0      n/a           ``r06_complete_signoff.rst``
+r07    7244764                           complete    -0.887      -2.757       -0.041    0         0      n/a           ``r07_clean_build_signoff.rst``
 =====  ================================  ==========  ==========  ===========  ========  ========  =====  ============  ==============================
+
+RTL freeze
+==========
+
+RTL freeze is declared at commit 7244764, the comparator change that run r06
+called for. Runs r07 on are made on that RTL. A later RTL change needs a
+reason from a report, a review or a failing test, named in its commit.

@@ -6,62 +6,72 @@ finds every edge to 1/64 pixel, measures feature widths and gaps along the row a
 measurements outside the programmed limits. It is hardened flat as one IHP SG13G2 macro (`ewc`) at 142 MHz, with
 about 31,000 logic cells, three profile engines and eight two-port SRAMs.
 
-**The design is not signed off.** No complete `signoff` run has passed yet; the open items are listed below and in
-`signoff/pending`.
+**The design is not signed off.** The complete `signoff run` of the routed design, in both modes and at every
+corner, ends SIGNOFF FAIL (run r07): setup, hold, clock slew, four SRAM pin slews and one output budget miss, and each
+stands in `signoff/pending` with its figure. DRC, LVS, equivalence, the RTL check and gate simulation pass.
+
+**RTL freeze** is declared at commit 7244764. Later RTL changes need a reason from a report, a review or a failing
+test.
 
 ![Layout](doc/layout.png)
 
-The routed layout of run r03 (RTL of commit 9bfe84f, 2,081 x 1,308 um): the row buffers RB0 to RB2 on the west
-edge, the gradient rows GM0, GM1 and GD on the north and south edges, and the open-edge table OE0 and OE1 on the east
-edge around the pairing band. Made by `make picture` (`flow/picture.tcl`).
+The routed layout of run r07 (RTL of commit 7244764, flow of commit 50c2645, 2,090 x 1,314 um): the row buffers RB0
+to RB2 on the west edge, the gradient rows GM0, GM1 and GD on the north and south edges, and the open-edge table OE0
+and OE1 on the east edge around the pairing band. Made by `make picture` (`flow/picture.tcl`).
 
 ## Targets and results
 
-Each figure names the run that made it (records in `runs/`) and the commit of the RTL it was made on.
+Each figure names the run that made it (records in `runs/`) and the commit of the RTL it was made on. Run r07 is
+the flow of commit 50c2645 from an empty `build/` in a clean clone (`make signoff`), on the frozen RTL, signed off
+without the ECO stage; run r06 is the same complete run on the layout of RTL 209ca5a (flow of run r05).
 
 | Target | Specification | Measured | Run | RTL |
 |---|---|---|---|---|
-| Main clock, setup | 7.04 ns at slow (1.08 V, 125 C), 5% OCV, 210 ps uncertainty | WNS -0.627 ns, 13 endpoints (pairing distance lanes); -0.686 ns, 33 endpoints on the current RTL | r04, r05 | 9bfe84f, 209ca5a |
-| Hold | met at every corner, 50 ps uncertainty | WNS -0.066 ns at fast, 14 endpoints (RB2 address pins); -0.147 ns on the current RTL | r04, r05 | 9bfe84f, 209ca5a |
-| AXI4-Lite clock | 14.08 ns, synchronous to `clk` | timed with `clk`; mean clock arrival at slow 3.10 ns for `axi_clk` against 2.68 ns for `clk` | r04 | 9bfe84f |
-| Port budgets | 3.2 / 3.5 / 3.8 / 5.6 ns, resets 7.04 ns | constraints as specified (sdc check passes); port paths inside the slack above | r04 | 9bfe84f |
-| Throughput | 4 pixels per clock | 4.000 (`bench_pixels_per_clock`, workload run) | CI bench | 209ca5a |
-| Edge-map latency | at most 534 cycles | 531, constant | CI bench | 209ca5a |
-| Size | about 32,000 cells, at most 64,000 | 30,963 logic cells, P = 3; 31,508 cells counted by sign-off | r01, r04 | bd66015 to c30e1e8, 9bfe84f |
-| Starting utilization, aspect | 52%, 1.6:1 | 52.1%, core 2,061.12 x 1,285.20 um (1.60:1); 61.3% when routed | r03 | 9bfe84f |
-| Pin sides | pixels west, outputs east, the rest south | held by `flow/check_floorplan.tcl` (96 checks pass) | r03, CI | 9bfe84f |
-| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 free | signals on Metal2 to Metal5, nothing on TopMetal2 | r04 | 9bfe84f |
-| Static IR drop | under 3% per rail | 0.14% (1.7 mV) | r04 | 9bfe84f |
-| Routing, antennas | clean | no router marker, no antenna violation | r04 | 9bfe84f |
-| DRC, LVS | clean (kit decks, no waiver) | LVS passes (11 of 11); DRC main deck 0 markers, extra rules not finished | r04 | 9bfe84f |
-| Equivalence, gate simulation, crossings | pass | pass | r04 | 9bfe84f |
-| Bench, coverage, mutants | every run bit-exact; 90% lines and branches; 26/30 and 14/20 mutants | pass | CI | 209ca5a |
+| Main clock, setup | 7.04 ns at slow (1.08 V, 125 C), 5% OCV, 210 ps uncertainty | WNS -0.887 ns, 12 endpoints (pairing `stage1_edge` into the distance lanes); -0.686 ns, 33 endpoints, in r06 | r07, r06 | 7244764, 209ca5a |
+| Hold | met at every corner, 50 ps uncertainty | func: -0.041 ns at fast, 6 endpoints (RB1 write data); shift: -0.212 ns at slow on `rst_n` to the first synchronizer stage | r07 | 7244764 |
+| AXI4-Lite clock | 14.08 ns, synchronous to `clk` | timed with `clk`; mean clock arrival of `axi_clk` 409 ps after `clk` at slow in the extraction | r07 | 7244764 |
+| Port budgets | 3.2 / 3.5 / 3.8 / 5.6 ns, resets 7.04 ns | sdc and constrained checks pass; `pix_ready` misses its output budget by 0.139 ns at slow | r07 | 7244764 |
+| Clock slew | at most 150 ps at typical | 310 ps, 162 of 5,053 clock pins (leaves 190 to 440 um from their buffers) | r07 | 7244764 |
+| Throughput | 4 pixels per clock | 4.000 (`bench_pixels_per_clock`, workload run) | r07 | 7244764 |
+| Edge-map latency | at most 534 cycles | 531, constant | r07 | 7244764 |
+| Size | about 32,000 cells, at most 64,000 | 32,131 cells counted by sign-off, buffers and ties aside (size check passes) | r07 | 7244764 |
+| Outline, starting utilization | 52%, 1.6:1 | core 2,069.28 x 1,288.98 um (2.667 mm2, 1.61:1), die 2,089.79 x 1,313.62 um (2.745 mm2); 52.2% at the floorplan, 61.8% routed | r07 | 7244764 |
+| Pin sides | pixels west, outputs east, the rest south | held by `flow/check_floorplan.tcl` (96 checks pass) | CI | 7244764 |
+| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 free | signals on Metal2 to Metal5, nothing on TopMetal2 (routing check passes) | r07 | 7244764 |
+| Static IR drop | under 3% per rail | 0.25% on VDD (2.94 mV), 0.20% on VSS | r07 | 7244764 |
+| Power | reported | 124.2 mW on the workload run at typical (clock 41.9 mW, SRAMs 37.1 mW) | r07 | 7244764 |
+| Routing, antennas | clean | no router marker, no antenna violation | r07 | 7244764 |
+| DRC, LVS | clean (kit decks, no waiver) | DRC passes (862 KLayout rules, 0 markers; density not checked by the command); LVS passes (11 of 11) | r07 | 7244764 |
+| Equivalence, RTL check, gate simulation, crossings | pass | pass (5,053 of 5,053 registers and 124 of 124 outputs equal to the synthesized netlist, 5,113 registers equal to the RTL; gate simulation 20 of 20) | r07 | 7244764 |
+| Bench, coverage, mutants | every run bit-exact; 90% lines and branches; 26/30 and 14/20 mutants | pass: 100% of lines, 99.4% of branches; 30 of 30 and 19 of 20 mutants caught | r07, CI | 7244764 |
 
 ## Status
 
 Closed:
 
-- The full-size RTL (every unit, eight SRAMs, P = 3) and its reference model. The self-checking bench passes all ten runs
-  bit-exact, coverage and mutants pass, and CI runs them on every landing.
-- The flow from RTL to a routed, filled GDS with scan chains, clock trees and hand-off views (run r03), and a first
-  sign-off of timing and layout on it (run r04).
+- The full-size RTL (every unit, eight SRAMs, P = 3) and its reference model; RTL freeze at commit 7244764. The
+  self-checking bench passes all ten runs bit-exact, and coverage and mutants pass; CI runs all three on every landing.
+- The flow from an empty `build/` to a routed, filled GDS with scan chains, clock trees, SRAM clock taps, the ECO stage
+  and hand-off views, driven by `make signoff`. From a clean clone it took 1 h 44 min to the routed database on 8
+  threads (run r07); the timings of the later stages are in the run records.
+- Two complete sign-off runs of routed layouts in both modes at the three corners (r06, r07), with DRC, LVS,
+  equivalence, the RTL check, gate simulation, crossings, power and IR drop.
 - The project's own checks: floorplan, supplies, four-state reset, scan shift through all eight chains, clock balance,
   and latency. Each was seen to fail once on a broken input.
 
-Open (each with its figure in `signoff/pending`):
+Open (each sign-off item with its figure in `signoff/pending`):
 
-- Setup at the slow corner (-0.627 ns), hold at the fast corner (-0.066 ns), clock slew at typical (280 ps against
-  150), and four slew and six capacitance limits at SRAM pins, all on the routed database of run r03.
-- That database is from the RTL of commit 9bfe84f, so `rtl` fails on it. Commit 209ca5a moves the row-buffer and
-  gradient-row writes off the pixel input path; its routed layout (run r05, built outside `build/`) misses setup by
-  0.686 ns and hold by 0.147 ns, and was not taken through DRC, LVS or the logic checks.
-- The SRAM clock pins arrive up to 264 ps after their capture registers, where the plan wants them ahead, and the
-  `axi_clk` tree is 159 ps longer than `clk`'s at the tree (run r03) and 419 ps longer in sign-off's extraction
-  (run r04), against the 150 ps that `scripts/check_clocks.tcl` allows.
-- The complete `signoff run` on run r03's layout was stopped while DRC's extra rules ran, so DRC is not judged; LVS,
-  equivalence, gate simulation and crossings passed in it (run r04). `make signoff` has not yet been run from a clean
-  checkout.
-- RTL freeze is not declared.
+- Setup at slow (-0.887 ns, pairing into the distance lanes), hold (-0.041 ns at fast in func mode, -0.212 ns at
+  slow in shift mode on `rst_n`), the `pix_ready` output budget (-0.139 ns), clock slew at typical (310 ps against
+  150) and four SRAM write-data pins at 0.709 ns against 0.595 ns, all in run r07.
+- The ECO stage (`make eco`, `flow/eco.tcl`), which repairs against the layout's own extraction and routes every signal
+  net again, took run r07's layout from -0.887 to -0.041 ns of setup before its new route; the complete sign-off of its
+  result is run r08 (see `runs/`).
+- The far-leaf step of the clock tree missed every register whose name holds a bracket (a lookup by name); commit
+  0ba9b5f maps the pins through the timer, and adds 514 leaf buffers on run r07's tree, but has not been run through
+  routing.
+- The own clock check (`scripts/check_clocks.tcl`): `axi_clk` against `clk`, and the SRAM clock pins against their
+  capture registers, in sign-off's extraction.
 
 The figures in this file come from the runs named in the table, on the RTL commits given there; the documents and
 scripts are those of the commit that holds this README.
@@ -81,9 +91,9 @@ the content of its inputs changes.
 
 | Target | What it does |
 |---|---|
-| `make synth`, `floorplan`, `place`, `detail-place`, `cts`, `grt`, `route`, `finish` | the flow, stage by stage, up to the final database and GDS |
+| `make synth`, `floorplan`, `place`, `detail-place`, `cts`, `grt`, `route`, `eco`, `finish` | the flow, stage by stage, up to the final database and GDS; `eco` repairs the routed database against its own extraction and routes it again (`flow/eco.tcl`) |
 | `make views` | hand-off views: GDS, LEF, Liberty for each corner, final netlist, SPEF and SDC, under `build/ewc/views/` |
-| `make signoff` | every stage from an empty `build/`, then the complete `signoff run signoff/ewc.toml` |
+| `make signoff` | every stage from an empty `build/`, then the complete `signoff run signoff/ewc.toml` and `make checks`; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make checks` | the project's own checks: floorplan, supplies, four-state reset, scan shift, clock balance, latency |
 | `make test-function` | bench, coverage and mutants through `signoff` |
 | `make clean` | removes `build/ewc` |
