@@ -204,8 +204,13 @@ if {![design_is_routed]} {
 # Result
 # ----------------------------------------------------------------------------
 
-# Parasitics of the repaired layout, for the record; sign-off judges it.
+# The database is written first: extract_parasitics drops the router's
+# patches from the wires, and run r08, which wrote it after the extraction,
+# left 8,754 minimum-area markers on Metal2, 786 on Metal3 and 231 on Metal4.
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+
+# Parasitics of the repaired layout, for the log only; sign-off judges it.
+# In run r08 this read -0.952 ns of setup where sign-off read -0.541 ns on
+# the database without patches; the difference is not explained yet.
 extract_corners eco
 report_state "after the ECO, extracted"
-
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
