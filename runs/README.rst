@@ -26,6 +26,7 @@ r04    9bfe84f                           sign-off    -0.627      -2.938       -0
 r05    209ca5a                           sign-off    -0.686      -7.655       -0.147    0         0      n/a           ``r05_current_rtl_route.rst``
 r06    209ca5a                           complete    -0.686      -7.655       -0.147    0         0      n/a           ``r06_complete_signoff.rst``
 r07    7244764                           complete    -0.887      -2.757       -0.041    0         0      n/a           ``r07_clean_build_signoff.rst``
+r08    7244764                           ECO         -0.541      -1.753       met       0         n/a    n/a           ``r08_eco_signoff.rst``
 =====  ================================  ==========  ==========  ===========  ========  ========  =====  ============  ==============================
 
 RTL freeze
@@ -34,3 +35,10 @@ RTL freeze
 RTL freeze is declared at commit 7244764, the comparator change that run r06
 called for. Runs r07 on are made on that RTL. A later RTL change needs a
 reason from a report, a review or a failing test, named in its commit.
+
+Record of figures
+=================
+
+``runs/signoff.csv`` is written by ``signoff run --record`` (``make signoff
+SIGNOFF_ARGS=--record``); the committed file holds the 21 figures of run r08,
+against which later runs are compared.

@@ -6,9 +6,11 @@ finds every edge to 1/64 pixel, measures feature widths and gaps along the row a
 measurements outside the programmed limits. It is hardened flat as one IHP SG13G2 macro (`ewc`) at 142 MHz, with
 about 31,000 logic cells, three profile engines and eight two-port SRAMs.
 
-**The design is not signed off.** The complete `signoff run` of the routed design, in both modes and at every
-corner, ends SIGNOFF FAIL (run r07): setup, hold, clock slew, four SRAM pin slews and one output budget miss, and each
-stands in `signoff/pending` with its figure. DRC, LVS, equivalence, the RTL check and gate simulation pass.
+**The design is not signed off.** Two complete `signoff run`s of the routed design, in both modes and at every corner,
+end SIGNOFF FAIL on the frozen RTL: run r07 (the flow without the ECO stage) is DRC and LVS clean and misses setup,
+hold, clock slew, four SRAM pin slews and one output budget; run r08 (the same layout after the ECO stage) meets hold
+everywhere and misses setup by less, but its database lost the router's patches, so its routing check fails. Each
+miss stands in `signoff/pending` with its figure.
 
 **RTL freeze** is declared at commit 7244764. Later RTL changes need a reason from a report, a review or a failing
 test.
@@ -21,29 +23,28 @@ and OE1 on the east edge around the pairing band. Made by `make picture` (`flow/
 
 ## Targets and results
 
-Each figure names the run that made it (records in `runs/`) and the commit of the RTL it was made on. Run r07 is
-the flow of commit 50c2645 from an empty `build/` in a clean clone (`make signoff`), on the frozen RTL, signed off
-without the ECO stage; run r06 is the same complete run on the layout of RTL 209ca5a (flow of run r05).
+Each figure names the run that made it (records in `runs/`); both runs are on the RTL of commit 7244764. Run r07 is
+`make signoff` from an empty `build/` in a clean clone of commit 50c2645, signed off without the ECO stage; run r08
+continues that clone at commit 63e9ce7 through the ECO stage, finishing and `signoff run --record`.
 
-| Target | Specification | Measured | Run | RTL |
-|---|---|---|---|---|
-| Main clock, setup | 7.04 ns at slow (1.08 V, 125 C), 5% OCV, 210 ps uncertainty | WNS -0.887 ns, 12 endpoints (pairing `stage1_edge` into the distance lanes); -0.686 ns, 33 endpoints, in r06 | r07, r06 | 7244764, 209ca5a |
-| Hold | met at every corner, 50 ps uncertainty | func: -0.041 ns at fast, 6 endpoints (RB1 write data); shift: -0.212 ns at slow on `rst_n` to the first synchronizer stage | r07 | 7244764 |
-| AXI4-Lite clock | 14.08 ns, synchronous to `clk` | timed with `clk`; mean clock arrival of `axi_clk` 409 ps after `clk` at slow in the extraction | r07 | 7244764 |
-| Port budgets | 3.2 / 3.5 / 3.8 / 5.6 ns, resets 7.04 ns | sdc and constrained checks pass; `pix_ready` misses its output budget by 0.139 ns at slow | r07 | 7244764 |
-| Clock slew | at most 150 ps at typical | 310 ps, 162 of 5,053 clock pins (leaves 190 to 440 um from their buffers) | r07 | 7244764 |
-| Throughput | 4 pixels per clock | 4.000 (`bench_pixels_per_clock`, workload run) | r07 | 7244764 |
-| Edge-map latency | at most 534 cycles | 531, constant | r07 | 7244764 |
-| Size | about 32,000 cells, at most 64,000 | 32,131 cells counted by sign-off, buffers and ties aside (size check passes) | r07 | 7244764 |
-| Outline, starting utilization | 52%, 1.6:1 | core 2,069.28 x 1,288.98 um (2.667 mm2, 1.61:1), die 2,089.79 x 1,313.62 um (2.745 mm2); 52.2% at the floorplan, 61.8% routed | r07 | 7244764 |
-| Pin sides | pixels west, outputs east, the rest south | held by `flow/check_floorplan.tcl` (96 checks pass) | CI | 7244764 |
-| Layers | signals Metal1 to Metal5, grid Metal5 and TopMetal1, TopMetal2 free | signals on Metal2 to Metal5, nothing on TopMetal2 (routing check passes) | r07 | 7244764 |
-| Static IR drop | under 3% per rail | 0.25% on VDD (2.94 mV), 0.20% on VSS | r07 | 7244764 |
-| Power | reported | 124.2 mW on the workload run at typical (clock 41.9 mW, SRAMs 37.1 mW) | r07 | 7244764 |
-| Routing, antennas | clean | no router marker, no antenna violation | r07 | 7244764 |
-| DRC, LVS | clean (kit decks, no waiver) | DRC passes (862 KLayout rules, 0 markers; density not checked by the command); LVS passes (11 of 11) | r07 | 7244764 |
-| Equivalence, RTL check, gate simulation, crossings | pass | pass (5,053 of 5,053 registers and 124 of 124 outputs equal to the synthesized netlist, 5,113 registers equal to the RTL; gate simulation 20 of 20) | r07 | 7244764 |
-| Bench, coverage, mutants | every run bit-exact; 90% lines and branches; 26/30 and 14/20 mutants | pass: 100% of lines, 99.4% of branches; 30 of 30 and 19 of 20 mutants caught | r07, CI | 7244764 |
+| Target | Specification | r07 (no ECO) | r08 (ECO stage) |
+|---|---|---|---|
+| Main clock, setup | 7.04 ns at slow (1.08 V, 125 C), 5% OCV, 210 ps uncertainty | WNS -0.887 ns, 12 endpoints, TNS -2.757 ns | WNS -0.541 ns, 5 endpoints, TNS -1.753 ns |
+| Hold | met at every corner and mode, 50 ps uncertainty | -0.041 ns at fast (RB1 write data); shift mode -0.212 ns at slow on `rst_n` | met at every corner in both modes |
+| Port budgets | 3.2 / 3.5 / 3.8 / 5.6 ns, resets 7.04 ns | `pix_ready` misses by 0.139 ns at slow; the rest met | met |
+| AXI4-Lite clock | 14.08 ns, synchronous to `clk` | timed with `clk`; `axi_clk` 409 ps after `clk` at slow (own check) | timed with `clk`; `axi_clk` 47 ps after `clk` at slow and 70 ps before it at fast (own check passes) |
+| Clock slew | at most 150 ps at typical | 310 ps, 162 of 5,053 clock pins | 384 ps, 154 of 5,053 clock pins |
+| Electrical limits | the kit's slew and capacitance | 4 SRAM write-data pins at up to 0.709 ns against 0.595 ns | 2 SRAM enable pins (OE0) at 0.606 ns against 0.595 ns |
+| Routing, antennas | clean | no router marker, no antenna violation | antennas clean; 8,754 + 786 + 231 minimum-area and 13 spacing markers on Metal2 to Metal4 (patches lost) |
+| DRC, LVS | clean (kit decks, no waiver) | DRC 0 markers (862 KLayout rules; density not checked by the command); LVS 11 of 11 | DRC fails: 43,449 minimum-area markers on Metal2 to Metal4 and 6 Metal2 spacing markers (patches lost); LVS 11 of 11 |
+| Equivalence, RTL check, gate simulation, crossings | pass | pass (124 of 124 outputs and 5,113 registers equal to the RTL; gate simulation 20 of 20) | pass |
+| Static IR drop | under 3% per rail | 0.25% on VDD (2.94 mV), 0.20% on VSS | 0.22% on VDD (2.66 mV), 0.19% on VSS |
+| Power | reported | 124.2 mW on the workload run at typical (clock 41.9 mW, SRAMs 37.1 mW) | 124.3 mW on the workload run at typical (clock 41.7 mW, SRAMs 37.1 mW) |
+| Throughput, latency | 4 pixels per clock; at most 534 cycles | 4.000 pixels per clock; 531 cycles | the same |
+| Bench, coverage, mutants | every run bit-exact; 90% lines and branches; 26/30 and 14/20 mutants | pass: 100% of lines, 99.4% of branches; 30 of 30 and 19 of 20 mutants | pass |
+| Size | about 32,000 cells, at most 64,000 | 32,131 cells counted by sign-off, buffers and ties aside | the same netlist |
+| Outline, starting utilization | 52%, 1.6:1 | core 2,069.28 x 1,288.98 um (2.667 mm2, 1.61:1), die 2,089.79 x 1,313.62 um (2.745 mm2); 52.2% at the floorplan, 61.8% routed | 62.0% routed |
+| Pin sides, layers | pixels west, outputs east, the rest south; signals Metal1 to Metal5, TopMetal2 free | `flow/check_floorplan.tcl` 95 of 95 (CI on commit 18e04c4); signals on Metal2 to Metal5 | the same |
 
 ## Status
 
@@ -51,27 +52,30 @@ Closed:
 
 - The full-size RTL (every unit, eight SRAMs, P = 3) and its reference model; RTL freeze at commit 7244764. The
   self-checking bench passes all ten runs bit-exact, and coverage and mutants pass; CI runs all three on every landing.
-- The flow from an empty `build/` to a routed, filled GDS with scan chains, clock trees, SRAM clock taps, the ECO stage
-  and hand-off views, driven by `make signoff`. From a clean clone it took 1 h 44 min to the routed database on 8
-  threads (run r07); the timings of the later stages are in the run records.
-- Two complete sign-off runs of routed layouts in both modes at the three corners (r06, r07), with DRC, LVS,
-  equivalence, the RTL check, gate simulation, crossings, power and IR drop.
-- The project's own checks: floorplan, supplies, four-state reset, scan shift through all eight chains, clock balance,
-  and latency. Each was seen to fail once on a broken input.
+- `make signoff` from an empty `build/` in a clean clone: 4 h 8 min on 8 threads, with other runs beside it (1 h 44
+  min to the routed database, 1 h 20 min for the ECO stage, 4 min to finish, 57 min for the sign-off, then the own
+  checks; runs r07 and r08). It ran in two parts: the clone was moved from commit 50c2645 to 63e9ce7 after its route
+  stage, whose stamps held. Its own checks stopped at the clock check, which reads parasitics estimated from
+  placement in the target (`axi_clk` 271 ps ahead of `clk` at fast there, 70 ps with sign-off's extraction).
+- Complete sign-off runs of routed layouts in both modes at the three corners (r06, r07, r08), with DRC, LVS,
+  equivalence, the RTL check, gate simulation, crossings, power and IR drop; `runs/signoff.csv` holds run r08's figures.
+- The project's own checks: floorplan, supplies, four-state reset, scan shift through all eight chains (passes on run
+  r07's final netlist), clock balance, and latency. Each was seen to fail once on a broken input.
 
 Open (each sign-off item with its figure in `signoff/pending`):
 
-- Setup at slow (-0.887 ns, pairing into the distance lanes), hold (-0.041 ns at fast in func mode, -0.212 ns at
-  slow in shift mode on `rst_n`), the `pix_ready` output budget (-0.139 ns), clock slew at typical (310 ps against
-  150) and four SRAM write-data pins at 0.709 ns against 0.595 ns, all in run r07.
-- The ECO stage (`make eco`, `flow/eco.tcl`), which repairs against the layout's own extraction and routes every signal
-  net again, took run r07's layout from -0.887 to -0.041 ns of setup before its new route; the complete sign-off of its
-  result is run r08 (see `runs/`).
-- The far-leaf step of the clock tree missed every register whose name holds a bracket (a lookup by name); commit
-  0ba9b5f maps the pins through the timer, and adds 514 leaf buffers on run r07's tree, but has not been run through
-  routing.
-- The own clock check (`scripts/check_clocks.tcl`): `axi_clk` against `clk`, and the SRAM clock pins against their
-  capture registers, in sign-off's extraction.
+- Setup at slow: -0.541 ns on 5 endpoints after the ECO stage (r08), -0.887 ns without it (r07), from pairing
+  `stage1_edge` into the distance lanes' `stage2_offset_term`.
+- Clock slew at typical: 384 ps (r08), 310 ps (r07), against 150 ps. The far-leaf step of the clock tree missed every
+  register whose name holds a bracket; commit 0ba9b5f maps the pins through the timer and adds 514 leaf buffers on run
+  r07's tree, but has not been run through routing.
+- Run r08's routing and DRC markers (43,449 minimum-area, 6 spacing): the ECO stage wrote its database after its
+  closing extraction, which drops the router's patches. Commit 8147ad4 writes the database first; the stage has not
+  been run again. Run r07's layout, without the stage, is DRC clean.
+- Two SRAM enable pins at 0.606 ns of slew against 0.595 ns (r08).
+- The own clock check (`scripts/check_clocks.tcl`): the clock pins of GM1 arrive 24 ps after the mean of their
+  capture registers at slow (r08; 19 ps in r07); the other SRAM clock pins lead theirs. The ECO stage's recount of the
+  balance buffers brought `axi_clk` from 409 ps after `clk` at slow (r07) to 47 ps (r08).
 
 The figures in this file come from the runs named in the table, on the RTL commits given there; the documents and
 scripts are those of the commit that holds this README.
