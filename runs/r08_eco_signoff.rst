@@ -115,8 +115,9 @@ the target, found ``axi_clk`` 271 ps ahead of ``clk`` at the fast corner and
 stopped the target before the latency check. With sign-off's extraction the
 same check passes the balance (below). The target reads no extraction yet.
 
-The project's own clock check on this layout, with sign-off's slow
-extraction:
+The project's own clock check on this layout, given sign-off's slow
+extraction (the script reads that one file at both corners, so the fast
+figures carry the slow corner's capacitance):
 
 .. code-block:: text
 
