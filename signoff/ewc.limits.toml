@@ -98,3 +98,8 @@ load_ff = 20
 [[goal]]
 figure = "bench_pixels_per_clock"
 min = 4.0
+
+# Outline, fixed at RTL freeze: die 2,089.79 x 1,313.62 um (core 2,069.28 x 1,288.98 um, 1.61:1, 52% at the floorplan)
+[[goal]]
+figure = "die_area_um2"
+max = 2745200
