@@ -76,7 +76,8 @@
       "+test=subpixel",
       "+test=settings",
       "+test=resets +seed=5",
-      "+test=registers +seed=6"
+      "+test=registers +seed=6",
+      "+test=short"
     ]
   },
   "spec": "doc/specification.rst",

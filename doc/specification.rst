@@ -65,9 +65,11 @@ A frame starts at an accepted group at column 0 that has ``pix_sof`` set.
 The first group accepted after a reset of ``clk`` and the first group accepted
 after a flush also start a frame, whether or not ``pix_sof`` is set. Rows are
 numbered from 0 at the start of each frame. A frame ends where the next frame
-starts, or where a flush starts. A frame must hold at least 4 rows. With fewer,
-one map word is still produced for every group, but their contents are not
-specified.
+starts, or where a flush starts. A frame holds one row or more. A frame of one,
+two or three rows is processed like a taller one, with the border rules of
+section 3.1 for its own height H, the settings copied at its own first group
+(section 4) and its own frame index in the marker records. Such frames may
+follow each other and normal frames back to back.
 
 2.2 Markers that do not match the count
 ---------------------------------------
@@ -375,6 +377,9 @@ the frame's first group reaches it. A write that updates a register at the
 same edge as the copy is taken is not included. The values in use therefore
 change only at frame boundaries, and a frame's last two rows, which are
 processed while the next frame enters, still use their own frame's values.
+This holds for frames of every height. The first group of a frame of one or
+two rows reaches the units after one or two later frames have started, and
+the frame is still processed with its own copy.
 
 5 Flow control
 ==============

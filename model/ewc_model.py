@@ -165,7 +165,8 @@ def _padded_rows(rows):
 def process_frame(groups, settings, frame_index, rows_kept=None):
     """Map words, records, candidate counts and edge count of one frame.
 
-    groups holds the frame's accepted groups in order (whole rows only).
+    groups holds the frame's accepted groups in order, whole rows only. A
+    frame of one to three rows follows the same rules as a taller one.
     settings is (T, TM, WIDTH_MIN, WIDTH_MAX, GAP_MIN, GAP_MAX).
     rows_kept limits the result to the first rows of the frame.
     """

@@ -121,6 +121,44 @@ def test_horizontal_band_gap_limits_unused():
     assert epoch["records"] == []
 
 # ----------------------------------------------------------------------------
+# Frames of one to three rows
+# ----------------------------------------------------------------------------
+
+# Rows 0 and 2 of a three-row frame clamp to themselves, so row 0 keeps a
+# sector 12 edge and row 2 a sector 4 edge, both at offset +32 as in the band
+# above. In row 2, e = 2, a1 = +32, a2 = 64 * 2 - 32 = 96, D = 64 and
+# W = (64 * 512 + 1024) >> 11 = 16.
+def test_three_row_frame_column_width():
+    dark = [0] * 1024
+    bright = [255] * 1024
+    channel = run_frame([dark, bright, dark], [(ewc_model.WIDTH_LIMITS, 0x3FFF << 16 | 17)])
+    epoch = channel.finish()[0]
+    assert epoch["map"] == [0xE20E20E20E20] * 256 + [BLANK] * 256 + [0x220220220220] * 256
+    assert epoch["records"] == [0x80000002] + [0x20010010 | x << 18 for x in range(1024)]
+    assert epoch["issue_cycles"] == 256 + 2 * 2 * 256
+
+
+# Frames of one, two and three rows back to back, each written its own
+# limits before it starts: below, above, then inside.
+def test_short_frames_keep_own_settings():
+    channel = Channel()
+    channel.write(ewc_model.WIDTH_LIMITS, 100 << 16 | 65)
+    send_rows(channel, line_rows(1))
+    channel.write(ewc_model.WIDTH_LIMITS, 63 << 16)
+    send_rows(channel, line_rows(2))
+    channel.write(ewc_model.WIDTH_LIMITS, 64 << 16 | 64)
+    send_rows(channel, line_rows(3))
+    channel.flush()
+    epoch = channel.finish()[0]
+    assert len(epoch["map"]) == 6 * 256
+    for y in range(6):
+        assert epoch["map"][256 * y + 2] == word([0x040, 0x820, 0x040, 0x040])
+        assert epoch["map"][256 * y + 3] == word([0x040, 0x040, 0x420, 0x040])
+    assert epoch["records"] == [0x80000000, 0x003A0040,
+                                0x80010000, 0x103A0040, 0x80010001, 0x103A0040]
+    assert channel.read(ewc_model.FRAME_COUNT) == 3
+
+# ----------------------------------------------------------------------------
 # Zero gradient and the empty field
 # ----------------------------------------------------------------------------
 

@@ -1109,6 +1109,49 @@ def case_registers():
     return case
 
 
+def case_short():
+    """Frames of one to three rows back to back, each with its own settings."""
+    case = Case("short", 101, "frames of one to three rows, back to back and among normal frames")
+    rng = case.rng
+    case.configure(grey=128, magnitude=32, width=(pixels(3), pixels(12)), gap=(pixels(3), pixels(20)))
+
+    # Short frames are cut from taller scenes
+    def scene(height, index):
+        if index % 3 == 1:
+            return vertical_scene(height, rng)
+        top = int(rng.integers(0, 12 - height + 1))
+        return random_scene(rng, 12)[top:top + height].copy()
+
+    # Settings of the next frame, written in row 0 so that a one-row frame
+    # also has a write between its own start and the next
+    def settings():
+        grey = int(rng.integers(70, 190))
+        magnitude = int(rng.integers(8, 60))
+        width = sorted(int(v) for v in rng.integers(24, 160, size=2))
+        gap_limits = sorted(int(v) for v in rng.integers(24, 240, size=2))
+        case.write(THRESHOLD, threshold(grey, magnitude))
+        case.write(WIDTH_LIMITS, limits(*width))
+        case.write(GAP_LIMITS, limits(*gap_limits))
+
+    def frames(heights, sof=True):
+        for index, height in enumerate(heights):
+            case.frame(scene(height, index), sof=sof or index > 0,
+                       hooks={(0, int(rng.integers(60, 200))): [settings]})
+
+    # Back to back at full rate
+    frames([4, 1, 2, 3, 1, 1, 2, 3, 5])
+
+    # Backpressure, then short frames that end at a flush
+    case.mode(gap=10, edge=20, record=20, axi=1)
+    frames([2, 1, 3])
+    case.flush()
+    frames([1], sof=False)
+    case.flush()
+    frames([2, 1, 4], sof=False)
+    case.finish()
+    return case
+
+
 CASES = {
     "workload": case_workload,
     "random": case_random,
@@ -1119,6 +1162,7 @@ CASES = {
     "settings": case_settings,
     "resets": case_resets,
     "registers": case_registers,
+    "short": case_short,
 }
 
 
