@@ -78,6 +78,7 @@ module ewc (
   // Front events and status
   logic         group_accepted;
   logic         frame_started;
+  logic         settings_advance;
   logic         flush_request;
   logic         flush_busy;
   logic         sof_error;
@@ -130,6 +131,7 @@ module ewc (
     .front_advance                (front_advance),
     .group_accepted               (group_accepted),
     .frame_started                (frame_started),
+    .settings_advance             (settings_advance),
     .flush_busy                   (flush_busy),
     .sof_error                    (sof_error),
     .eol_error                    (eol_error),
@@ -243,6 +245,7 @@ module ewc (
     .s_axi_rresp                  (s_axi_rresp),
     .group_accepted               (group_accepted),
     .frame_started                (frame_started),
+    .settings_advance             (settings_advance),
     .flush_busy                   (flush_busy),
     .sof_error                    (sof_error),
     .eol_error                    (eol_error),

@@ -33,6 +33,7 @@ module ewc_control (
   // Events and status
   input  logic        group_accepted,
   input  logic        frame_started,
+  input  logic        settings_advance,
   input  logic        flush_busy,
   input  logic        sof_error,
   input  logic        eol_error,
@@ -196,14 +197,50 @@ module ewc_control (
   // Settings snapshot (clk)
   // --------------------------------------------------------------------------
 
-  logic        snapshot_clock;
-  logic [71:0] snapshot;
+  // A frame's copy waits here until its first group reaches the window
+  // stage, two rows later. Frames of one row can start three times in that
+  // span, so the queue holds three copies.
+  logic [71:0]      settings_copy;
+  logic [2:0][71:0] pending;
+  logic [1:0]       pending_count;
+  logic [1:0]       push_slot;
+  logic             pending_clock;
+  logic             snapshot_clock;
+  logic [71:0]      snapshot;
+
+  assign settings_copy = {settings[2][29:16], settings[2][13:0], settings[1][29:16], settings[1][13:0], settings[0][15:0]};
+  assign push_slot     = pending_count - 2'(settings_advance);
+
+  always_ff @(posedge clk or negedge reset_n) begin
+    if (!reset_n) begin
+      pending_count <= 2'd0;
+    end else begin
+      pending_count <= pending_count + 2'(frame_started) - 2'(settings_advance);
+    end
+  end
+
+  ewc_clock_gate u_pending_gate (
+    .clk         (clk),
+    .enable      (frame_started | settings_advance),
+    .scan_enable (scan_enable),
+    .gated_clk   (pending_clock)
+  );
+
+  always_ff @(posedge pending_clock) begin
+    for (int i = 0; i < 3; i++) begin
+      if (frame_started && push_slot == 2'(i)) begin
+        pending[i] <= settings_copy;
+      end else if (settings_advance && i < 2) begin
+        pending[i] <= pending[(i + 1) % 3];
+      end
+    end
+  end
 
   // The gate opens during reset, so that the reset value is loaded even in a
   // simulation that starts in reset without an edge on reset_n.
   ewc_clock_gate u_snapshot_gate (
     .clk         (clk),
-    .enable      (frame_started | ~reset_n),
+    .enable      (settings_advance | ~reset_n),
     .scan_enable (scan_enable),
     .gated_clk   (snapshot_clock)
   );
@@ -212,7 +249,7 @@ module ewc_control (
     if (!reset_n) begin
       snapshot <= SETTINGS_RESET;
     end else begin
-      snapshot <= {settings[2][29:16], settings[2][13:0], settings[1][29:16], settings[1][13:0], settings[0][15:0]};
+      snapshot <= pending[0];
     end
   end
 

@@ -19,6 +19,7 @@ module ewc_front (
   output logic         front_advance,
   output logic         group_accepted,
   output logic         frame_started,
+  output logic         settings_advance,
   output logic         flush_busy,
   output logic         sof_error,
   output logic         eol_error,
@@ -196,6 +197,10 @@ module ewc_front (
     .suppress_frame_start (suppress_frame_start),
     .suppress_row_start   (suppress_row_start)
   );
+
+  // A frame's first group at the window stage moves its settings copy into
+  // the snapshot, four advances before suppression loads from it.
+  assign settings_advance = front_advance & entry_group_real & entry_group_top & entry_first;
 
   // Stage 8: suppression and output register
   // The working thresholds change as a frame's first group enters stage 7.
