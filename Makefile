@@ -23,13 +23,13 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/
 # stage's inputs changes. Each stamp is named after that hash. The repair
 # margins in flow/cts.mk are read from the floorplan on.
 SYNTH_INPUTS     = $(VERILOG_FILES) flow/config.mk constraints/ewc_func.sdc
-FLOORPLAN_INPUTS = flow/tracks.tcl flow/routing_layers.tcl flow/scan.tcl flow/macros.tcl flow/pdn.tcl flow/cts.mk
+FLOORPLAN_INPUTS = flow/parasitics.tcl flow/tracks.tcl flow/routing_layers.tcl flow/scan.tcl flow/macros.tcl flow/pdn.tcl flow/cts.mk
 PLACE_INPUTS     = flow/pins.tcl flow/scan_stitch.tcl
 DETAIL_INPUTS    =
-CTS_INPUTS       = flow/cts_repair.tcl flow/clock_fix.tcl
+CTS_INPUTS       = flow/clock_gates.tcl flow/cts_repair.tcl flow/clock_fix.tcl flow/sram_inputs.tcl
 GRT_INPUTS       = flow/route.mk
 ROUTE_INPUTS     =
-ECO_INPUTS       = flow/eco.tcl
+ECO_INPUTS       = flow/eco_extract.tcl flow/eco.tcl
 FINISH_INPUTS    =
 VIEWS_INPUTS     = flow/views.tcl constraints/ewc_shift.sdc
 
@@ -108,15 +108,22 @@ $(STAMPS)/route-$(ROUTE_HASH): $(STAMPS)/grt-$(GRT_HASH)
 	cp $(RESULTS)/5_route.odb $(RESULTS)/5_3_routed.odb
 	touch $@
 
-# Repair against the extraction of the routed layout, and a new global and
-# detailed route of every signal net (flow/eco.tcl). It reads 5_3_routed.odb, the router's result,
-# and writes 5_route.odb for the finish stage; a route stage from before the
-# ECO stage existed left no copy, which is then made here.
+# Repair against the extraction of the routed layout, at the slow and fast
+# corners with sign-off's capacitance scaling, and a new route of the nets
+# that it changes (flow/eco_extract.tcl, flow/eco.tcl). It reads
+# 5_3_routed.odb, the router's result, and writes 5_route.odb for the finish
+# stage; a route stage from before the ECO stage existed left no copy, which
+# is then made here.
 eco: $(STAMPS)/eco-$(ECO_HASH)
 
 $(STAMPS)/eco-$(ECO_HASH): $(STAMPS)/route-$(ROUTE_HASH)
 	rm -f $(STAMPS)/eco-*
 	test -f $(RESULTS)/5_3_routed.odb || cp $(RESULTS)/5_route.odb $(RESULTS)/5_3_routed.odb
+	$(ORFS) run RUN_SCRIPT=flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_extract
+	sed 's/^\*C_UNIT 1 PF$$/*C_UNIT 1.12 PF/' $(RESULTS)/5_4_routed.spef > $(RESULTS)/5_4_routed_slow.spef
+	sed 's/^\*C_UNIT 1 PF$$/*C_UNIT 0.88 PF/' $(RESULTS)/5_4_routed.spef > $(RESULTS)/5_4_routed_fast.spef
+	grep -q '^\*C_UNIT 1.12 PF$$' $(RESULTS)/5_4_routed_slow.spef
+	grep -q '^\*C_UNIT 0.88 PF$$' $(RESULTS)/5_4_routed_fast.spef
 	$(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
 	touch $@
 
@@ -133,24 +140,7 @@ $(STAMPS)/finish-$(FINISH_HASH): $(STAMPS)/eco-$(ECO_HASH)
 # Hand-off views
 # ----------------------------------------------------------------------------
 
-# Each corner is written in a session of its own, because with several
-# corners loaded the timing views mix their clock-to-output delays.
-VIEW_CORNERS = slow typ fast
-
-views: $(STAMPS)/views-$(VIEWS_HASH)
-
-$(STAMPS)/views-$(VIEWS_HASH): $(STAMPS)/finish-$(FINISH_HASH)
-	rm -f $(STAMPS)/views-*
-	rm -rf $(VIEWS) && mkdir -p $(VIEWS)
-	for corner in $(VIEW_CORNERS); do \
-	  FLOW_HOME=$(FLOW_HOME) VIEW_CORNER=$$corner VIEWS_DIR=$(VIEWS) FINAL_DB=$(RESULTS)/6_final.odb \
-	    openroad -no_splash -exit -threads $(NUM_CORES) flow/views.tcl \
-	    > $(BUILD)/logs/views_$$corner.log 2>&1 || exit 1; \
-	done
-	cp $(RESULTS)/6_final.v $(VIEWS)/ewc.v
-	cp $(RESULTS)/6_final.gds $(VIEWS)/ewc.gds
-	cp constraints/ewc_func.sdc constraints/ewc_shift.sdc $(VIEWS)/
-	touch $@
+include flow/views.mk
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -164,7 +154,10 @@ SIGNOFF_ARGS ?=
 
 signoff: $(STAMPS)/finish-$(FINISH_HASH)
 	signoff run signoff/ewc.toml --out build/signoff/ewc -j $(NUM_CORES) $(SIGNOFF_ARGS); \
-	  verdict=$$?; $(MAKE) --no-print-directory checks; exit $$verdict
+	  verdict=$$?; \
+	  $(MAKE) --no-print-directory checks; checks=$$?; \
+	  $(MAKE) --no-print-directory views; views=$$?; \
+	  exit $$(( verdict || checks || views ))
 
 # Layout picture for the README, from the final database
 picture: $(STAMPS)/finish-$(FINISH_HASH)
@@ -201,13 +194,29 @@ check-supplies: place
 check-scan: finish
 	scripts/check_scan.sh $(RESULTS)/6_final.odb
 
+# Each corner in a session of its own, on sign-off's extraction of the final
+# layout
+SIGNOFF_SPEF = build/signoff/ewc/parasitics
+
 check-clocks: finish
-	CHECK_DB=$(RESULTS)/6_final.odb openroad -no_splash -exit scripts/check_clocks.tcl
+	status=0; \
+	for corner in slow_1p08V_125C fast_1p32V_m40C; do \
+	  CHECK_DB=$(RESULTS)/6_final.odb CHECK_CORNER=$${corner%%_*} CHECK_SPEF=$(SIGNOFF_SPEF)/$$corner.spef \
+	    openroad -no_splash -exit scripts/check_clocks.tcl || status=1; \
+	done; exit $$status
 
 check-latency:
 	scripts/check_latency.py build/signoff/ewc/report.json
 
-checks: check-floorplan check-supplies check-reset check-scan check-clocks check-latency
+# Every check runs, and each reports, even after one has failed.
+OWN_CHECKS = check-floorplan check-supplies check-reset check-scan check-clocks check-latency
+
+checks:
+	status=0; results=""; \
+	for check in $(OWN_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check; then results="$$results\nPASS $$check"; \
+	  else results="$$results\nFAIL $$check"; status=1; fi; \
+	done; printf "\nOwn checks:$$results\n"; exit $$status
 
 # ----------------------------------------------------------------------------
 # Tests

@@ -30,9 +30,9 @@ close $config
 
 set signal_layers {Metal1 Metal2 Metal3 Metal4 Metal5}
 
-expect utilization_setting [expr {$setting(CORE_UTILIZATION) == 52}] "CORE_UTILIZATION $setting(CORE_UTILIZATION)"
-expect aspect_setting [expr {abs(1.0 / $setting(CORE_ASPECT_RATIO) - 1.6) < 0.01}] \
-  "CORE_ASPECT_RATIO $setting(CORE_ASPECT_RATIO)"
+expect die_setting [expr {$setting(DIE_AREA) eq "0 0 2089.79 1313.62"}] "DIE_AREA $setting(DIE_AREA)"
+expect core_setting [expr {$setting(CORE_AREA) eq "10.08 11.34 2079.36 1300.32"}] "CORE_AREA $setting(CORE_AREA)"
+expect no_utilization_setting [expr {![info exists setting(CORE_UTILIZATION)]}] "outline set by coordinates"
 foreach name {MIN_ROUTING_LAYER MAX_ROUTING_LAYER IO_PLACER_H IO_PLACER_V} {
   expect layer_setting [expr {$setting($name) in $signal_layers}] "$name $setting($name)"
 }
@@ -50,6 +50,13 @@ set die   [$block getDieArea]
 
 set core_width  [expr {[$core dx] / double($dbu)}]
 set core_height [expr {[$core dy] / double($dbu)}]
+
+# Outline frozen with the RTL
+expect die_outline [expr {[$die xMin] == 0 && [$die yMin] == 0 && [$die xMax] == 2089790 && [$die yMax] == 1313620}] \
+  [format "die %.2f x %.2f um" [expr {[$die dx] / double($dbu)}] [expr {[$die dy] / double($dbu)}]]
+expect core_outline [expr {[$core xMin] == 10080 && [$core yMin] == 11340 && [$core xMax] == 2079360 && [$core yMax] == 1300320}] \
+  [format "core %.2f x %.2f um at (%.2f, %.2f)" $core_width $core_height \
+    [expr {[$core xMin] / double($dbu)}] [expr {[$core yMin] / double($dbu)}]]
 expect aspect [expr {abs($core_width / $core_height - 1.6) < 0.05}] \
   [format "core %.1f x %.1f um" $core_width $core_height]
 

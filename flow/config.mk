@@ -43,10 +43,13 @@ export ABC_CLOCK_PERIOD_IN_PS = 7040
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# Core from the synthesized cell and macro area at 52%, 1.6 times as wide as high
-export CORE_UTILIZATION  = 52
-export CORE_ASPECT_RATIO = 0.625
-export CORE_MARGIN       = 10
+# Outline frozen with the RTL. The core was sized from the synthesized cell
+# and macro area at 52%, 1.6 times as wide as high, with a 10 um margin, and
+# is now set by coordinates so that a changed netlist keeps it.
+export DIE_AREA  = 0 0 2089.79 1313.62
+export CORE_AREA = 10.08 11.34 2079.36 1300.32
+
+export LAYER_PARASITICS_FILE = flow/parasitics.tcl
 
 export MAKE_TRACKS       = flow/tracks.tcl
 export FASTROUTE_TCL     = flow/routing_layers.tcl
@@ -66,8 +69,7 @@ export POST_GLOBAL_PLACE_TCL = flow/scan_stitch.tcl
 export IO_PLACER_H           = Metal3
 export IO_PLACER_V           = Metal2
 
-# Timing-driven placement stays off with scan flops on this kit.
-export GPL_TIMING_DRIVEN      = 0
+export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
 export PLACE_DENSITY          = 0.60
 

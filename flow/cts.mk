@@ -2,20 +2,30 @@
 # cts.mk: repair margins and clock tree settings
 # ============================================================================
 
-# The kit's fanout limit of 8 holds on clock nets too.
+# The kit's fanout limit of 8 holds on clock nets too. The tree keeps its
+# buffers out of the SRAMs and their halos, because the legalizer moved
+# buffers placed there to the far side of a macro, away from their sinks
+# (runs r05 and r07: clock-pin slew of 310 to 345 ps). CTS_ARGS replaces the
+# flow's own arguments, so all of them are given.
 export CTS_CLUSTER_SIZE     = 8
 export CTS_CLUSTER_DIAMETER = 60
 export CTS_BUF_DISTANCE     = 100
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -obstruction_aware \
+                  -distance_between_buffers $(CTS_BUF_DISTANCE) \
+                  -sink_clustering_size $(CTS_CLUSTER_SIZE) \
+                  -sink_clustering_max_diameter $(CTS_CLUSTER_DIAMETER)
+
+export PRE_CTS_TCL = flow/clock_gates.tcl
 
 # Repair waits for the port budgets of the built tree, in the hook.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = flow/cts_repair.tcl
 export CHANNEL_SDC            = constraints/ewc_func.sdc
 
-# Margins for the sign-off extraction, whose capacitance is 12% above
-# nominal at the slow corner and 12% below at the fast one. With 0.06 ns of
-# hold margin and no slew or capacitance margin, the routed channel missed
-# hold at the fast corner by 66 ps and the SRAM pin limits by up to 18%.
+# Margins against what the estimates still miss of the sign-off extraction.
+# With 0.06 ns of hold margin and no slew or capacitance margin, the routed
+# channel missed hold at the fast corner by 66 ps and the SRAM pin limits by
+# up to 18%.
 export SETUP_SLACK_MARGIN = 0.10
 export HOLD_SLACK_MARGIN  = 0.10
 export SLEW_MARGIN        = 20

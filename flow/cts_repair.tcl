@@ -15,6 +15,32 @@ source [file join [file dirname [info script]] clock_fix.tcl]
 split_far_leaves
 estimate_parasitics -placement
 tap_sram_clocks
+
+# ----------------------------------------------------------------------------
+# SRAM inputs and reset synchronizers
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] sram_inputs.tcl]
+buffer_sram_inputs
+
+# Shift mode times rst_n and axi_rst_n as synchronous inputs with a minimum
+# input delay of 0, and its hold at the first synchronizer stages is
+# false-pathed in the func mode that the repair reads. On run r05's layout
+# that hold missed by 81 ps at slow on rst_n (run r06). A delay cell goes
+# ahead of each first stage; func mode limits that path only to 7.04 ns. The
+# cells are kept from repair, whose unbuffering removed them at the tree.
+foreach {pattern name} {u_reset_sync.stage1_n*/D reset_hold_clk u_axi_reset_sync.stage1_n*/D reset_hold_axi} {
+  set pin  [get_pins $pattern]
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  lassign [$inst getLocation] x y
+  insert_buffer -net [get_full_name [get_nets -of_objects $pin]] -load_pins $pin \
+    -buffer_cell sg13g2_dlygate4sd1_1 \
+    -location [list [expr {$x / double([[ord::get_db_block] getDbUnitsPerMicron])}] \
+      [expr {$y / double([[ord::get_db_block] getDbUnitsPerMicron])}]] \
+    -buffer_name $name -net_name ${name}_net
+  set_dont_touch [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+}
+
 detailed_placement
 estimate_parasitics -placement
 

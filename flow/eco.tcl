@@ -3,14 +3,10 @@
 # ============================================================================
 
 # Run by 'make eco' through the flow's own environment (ORFS 'run'), on the
-# routed and filled database. The flow repairs against parasitics estimated
-# from placement and global routing, and the sign-off extraction differed
-# from them: in run r05 a gated leaf wire estimated at 87 ps of slew had 345
-# ps, and long data nets carried 170 to 260 fF on one- and two-drive cells.
-# This stage extracts the routed layout at the slow and fast corners,
-# balances axi_clk against clk, repairs slew, capacitance, setup and hold,
-# and routes every signal net again. It writes 5_route.odb for the finish
-# stage and keeps the routed input as 5_3_routed.odb.
+# routed and filled database 5_3_routed.odb and its extraction at the slow
+# and fast corners (flow/eco_extract.tcl, a session of its own). Repair runs
+# against that extraction, and only the nets that it changes are routed
+# again. The result is 5_route.odb for the finish stage.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_routed.odb 5_route.sdc
@@ -30,21 +26,11 @@ set_max_transition 1.0 [current_design]
 # Extraction
 # ----------------------------------------------------------------------------
 
-# The kit's extraction rules are nominal; the slow corner takes capacitance
-# 12% above them and the fast corner 12% below, as sign-off does.
-define_process_corner -ext_model_index 0 X
-proc extract_corners {tag} {
-  foreach {corner scale} {slow 1.12 fast 0.88} {
-    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/IHP_rcx_patterns.rules
-    adjust_rc -cc_factor $scale -gndc_factor $scale
-    write_spef $::env(RESULTS_DIR)/5_4_${tag}_$corner.spef
-  }
-  # Estimated first, so that the nets that the repair changes are estimated
-  # again from placement, while the others keep the extraction.
-  estimate_parasitics -placement
-  foreach corner {slow fast} {
-    read_spef -corner $corner $::env(RESULTS_DIR)/5_4_${tag}_$corner.spef
-  }
+# Nets that the repair changes are estimated from placement, the others keep
+# the extraction.
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_routed_$corner.spef
 }
 
 proc report_state {label} {
@@ -55,7 +41,6 @@ proc report_state {label} {
   report_check_types -max_slew -max_capacitance -violators
 }
 
-extract_corners routed
 report_state "routed, extracted"
 
 # ----------------------------------------------------------------------------
@@ -117,6 +102,33 @@ if {[llength $balance] > 0} {
 }
 
 # ----------------------------------------------------------------------------
+# Placement and connections before the repair
+# ----------------------------------------------------------------------------
+
+proc inst_state {inst} {
+  return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+foreach inst [$block getInsts] {
+  set before([$inst getName]) [inst_state $inst]
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set connected([$net getName]) [net_pins $net]
+}
+
+# ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 
@@ -130,47 +142,79 @@ repair_design_helper
 repair_timing_helper -setup
 repair_timing_helper -hold
 
-# Shift mode times rst_n and axi_rst_n as synchronous inputs with a minimum
-# input delay of 0, and its hold at the first synchronizer stages is
-# false-pathed in the func mode that the repair reads. On run r05's layout
-# that hold missed by 81 ps at slow on rst_n (run r06). A delay cell goes
-# ahead of each first stage; func mode limits that path only to 7.04 ns.
-foreach {pattern name} {u_reset_sync.stage1_n*/D reset_hold_clk u_axi_reset_sync.stage1_n*/D reset_hold_axi} {
-  set pin  [get_pins $pattern]
-  set net  [get_nets -of_objects $pin]
-  set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
-  lassign [$inst getLocation] x y
-  insert_buffer -net [get_full_name $net] -load_pins $pin -buffer_cell sg13g2_dlygate4sd1_1 \
-    -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
-    -buffer_name $name -net_name ${name}_net
-}
+# ----------------------------------------------------------------------------
+# Legalization of new and resized cells
+# ----------------------------------------------------------------------------
 
+# Cells that the repair left alone are locked, so that only new and resized
+# cells move.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists before($name)] && [lindex $before($name) 0] eq [[$inst getMaster] getName] \
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 set_placement_padding -global \
   -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
   -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement
 
-# Every signal net is routed again, from a new global route. A detailed
-# route over the stored wires of the unchanged nets was tried on run r05's
-# database and left 425,687 violations after its first pass (shorts on
-# Metal3 and minimum areas on Metal2), with or without their guides; the
-# stored wires of SRAM and port nets also read back as non-orthogonal
-# (DRT-1010). The incremental global route stopped the repair (GRT-0703).
-set cleared 0
+# ----------------------------------------------------------------------------
+# Changed nets
+# ----------------------------------------------------------------------------
+
+# A net is routed again when its pins changed, or when a cell on it moved or
+# changed master.
+set moved {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![info exists before($name)] || $before($name) ne [inst_state $inst]} {
+    lappend moved $name
+  }
+}
+set moved_set [dict create]
+foreach name $moved {
+  dict set moved_set $name 1
+}
+
+set changed {}
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
+  set name [$net getName]
+  set touched [expr {![info exists connected($name)] || $connected($name) ne [net_pins $net]}]
+  if {!$touched} {
+    foreach iterm [$net getITerms] {
+      if {[dict exists $moved_set [[$iterm getInst] getName]]} {
+        set touched 1
+        break
+      }
+    }
+  }
+  if {$touched} {
+    lappend changed $net
+  }
+}
+foreach net $changed {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
-    incr cleared
   }
 }
-utl::info FLW 952 "$cleared signal nets to route again"
+utl::info FLW 952 "[llength $moved] cells new, moved or resized; [llength $changed] nets to route again"
 
+# The global router routes only the nets without wires, and the detailed
+# router keeps the stored wires of the others. An incremental global route
+# from the stored guides stopped at the first removed buffer (GRT-0703, no
+# segment connects to the pin position).
 source $::env(FASTROUTE_TCL)
 global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt
-repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT)
 check_placement
 
 # ----------------------------------------------------------------------------
@@ -204,13 +248,7 @@ if {![design_is_routed]} {
 # Result
 # ----------------------------------------------------------------------------
 
-# The database is written first: extract_parasitics drops the router's
-# patches from the wires, and run r08, which wrote it after the extraction,
-# left 8,754 minimum-area markers on Metal2, 786 on Metal3 and 231 on Metal4.
+# No extraction in this session: it rewrites the wires in memory and drops
+# the router's patches (run r08, which wrote its database after one, left
+# 9,771 minimum-area markers).
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-
-# Parasitics of the repaired layout, for the log only; sign-off judges it.
-# In run r08 this read -0.952 ns of setup where sign-off read -0.541 ns on
-# the database without patches; the difference is not explained yet.
-extract_corners eco
-report_state "after the ECO, extracted"

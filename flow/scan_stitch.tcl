@@ -17,6 +17,7 @@ proc scan_flops {clock} {
   set flops {}
   foreach cell [all_registers -rise_clock $clock -cells] {
     set inst [sta::sta_to_db_inst $cell]
+    if {$inst eq "NULL"} continue
     if {[$inst findITerm SCD] ne "NULL"} {
       lappend flops $inst
     }
@@ -186,13 +187,31 @@ for {set chain 0} {$chain <= $axi_chain} {incr chain} {
   }
 
   # The RTL ties scan_out low through a buffer, whose input now takes the
-  # last flop of the chain.
+  # last flop of the chain. Timing-driven placement may have removed that
+  # buffer, leaving the tie cell on the port, and a new buffer then drives it.
   set out_net [port_net $block "scan_out\[$chain\]"]
   set driver [$out_net getFirstOutput]
-  set tie_net [[[$driver getInst] findITerm A] getNet]
-  [[$driver getInst] findITerm A] disconnect
-  [[$driver getInst] findITerm A] connect $previous
-  if {[llength [$tie_net getITerms]] == 1} {
+  if {$driver ne "NULL" && [[$driver getInst] findITerm A] ne "NULL"} {
+    set tie_net [[[$driver getInst] findITerm A] getNet]
+    [[$driver getInst] findITerm A] disconnect
+    [[$driver getInst] findITerm A] connect $previous
+  } else {
+    if {$driver ne "NULL"} {
+      set tie [$driver getInst]
+      $driver disconnect
+      if {[string match *tie* [[$tie getMaster] getName]]} {
+        odb::dbInst_destroy $tie
+      }
+    }
+    set tie_net NULL
+    set out_buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$chain"]
+    [$out_buffer findITerm A] connect $previous
+    [$out_buffer findITerm X] connect $out_net
+    set pin_box [lindex [[lindex [[$block findBTerm "scan_out\[$chain\]"] getBPins] 0] getBoxes] 0]
+    $out_buffer setLocation [$pin_box xMin] [expr {[$pin_box yMax] + 2 * $dbu}]
+    $out_buffer setPlacementStatus PLACED
+  }
+  if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] == 1} {
     set tie [[lindex [$tie_net getITerms] 0] getInst]
     odb::dbInst_destroy $tie
     odb::dbNet_destroy $tie_net

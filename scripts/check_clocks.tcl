@@ -2,9 +2,9 @@
 # check_clocks.tcl: clock insertion delays, tree balance and SRAM clocks
 # ============================================================================
 #
-# openroad -no_splash -exit scripts/check_clocks.tcl, with CHECK_DB set to a
-# database after the clock tree, and CHECK_SPEF to its parasitics if there
-# are any (else they are estimated from placement). CHECK_SDC defaults to the
+# openroad -no_splash -exit scripts/check_clocks.tcl, once for each corner
+# (CHECK_CORNER slow or fast), with CHECK_DB set to the final database and
+# CHECK_SPEF to that corner's extraction of it. CHECK_SDC defaults to the
 # functional constraints.
 
 set platform /opt/orfs/flow/platforms/ihp-sg13g2
@@ -15,17 +15,30 @@ set srams    {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist}
 set balance_limit 0.150
 
 # ----------------------------------------------------------------------------
-# Corners, design and constraints
+# Corner, design and constraints
 # ----------------------------------------------------------------------------
 
-define_corners slow fast
-read_liberty -corner slow $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-read_liberty -corner fast $platform/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+# One corner a session, because with several corners loaded a clock's
+# latency can take another corner's delays.
+array set cell_suffix {slow slow_1p08V_125C fast fast_1p32V_m40C}
+array set sram_suffix {slow slow_1p08V_125C fast fast_1p32V_m55C}
+set corner $::env(CHECK_CORNER)
+if {![info exists cell_suffix($corner)]} {
+  puts "FAIL corner: CHECK_CORNER $corner is neither slow nor fast"
+  exit 1
+}
+if {![info exists ::env(CHECK_SPEF)] || ![file exists $::env(CHECK_SPEF)]} {
+  puts "FAIL parasitics: no extraction of the final layout at $corner (CHECK_SPEF)"
+  exit 1
+}
+
+define_corners $corner
+read_liberty -corner $corner $platform/lib/sg13g2_stdcell_$cell_suffix($corner).lib
 foreach sram $srams {
-  read_liberty -corner slow $sram_lib/${sram}_slow_1p08V_125C.lib
-  read_liberty -corner fast $sram_lib/${sram}_fast_1p32V_m55C.lib
+  read_liberty -corner $corner $sram_lib/${sram}_$sram_suffix($corner).lib
 }
 read_db $::env(CHECK_DB)
+read_spef -corner $corner $::env(CHECK_SPEF)
 
 set ::clock_tree_built 1
 if {[info exists ::env(CHECK_SDC)]} {
@@ -34,17 +47,7 @@ if {[info exists ::env(CHECK_SDC)]} {
   read_sdc constraints/ewc_func.sdc
 }
 set_propagated_clock [all_clocks]
-
-if {[info exists ::env(CHECK_SPEF)] && [file exists $::env(CHECK_SPEF)]} {
-  read_spef -corner slow $::env(CHECK_SPEF)
-  read_spef -corner fast $::env(CHECK_SPEF)
-  set parasitics "from $::env(CHECK_SPEF)"
-} else {
-  source $platform/setRC.tcl
-  estimate_parasitics -placement
-  set parasitics "estimated from placement"
-}
-puts "database $::env(CHECK_DB), parasitics $parasitics"
+puts "database $::env(CHECK_DB), corner $corner, parasitics from $::env(CHECK_SPEF)"
 
 # ----------------------------------------------------------------------------
 # Insertion delay of every register
@@ -134,7 +137,7 @@ foreach pattern {pix_* edge_* rec_* s_axi_*} {
 set failed 0
 puts [format "\n%-8s %-6s %-8s %9s %8s %8s %8s" clock corner registers count min_ns mean_ns max_ns]
 foreach clock {clk axi_clk} {
-  foreach corner {slow fast} {
+  foreach corner [list $corner] {
     foreach {label names} $groups {
       lassign [statistics [group_latencies $names $clock $corner]] count low mean high
       if {$count == 0} continue
@@ -151,7 +154,7 @@ foreach clock {clk axi_clk} {
 # ----------------------------------------------------------------------------
 
 puts ""
-foreach corner {slow fast} {
+foreach corner [list $corner] {
   if {![info exists mean_of(clk,$corner)] || ![info exists mean_of(axi_clk,$corner)]} {
     puts "FAIL balance $corner: a clock reaches no register"
     incr failed
@@ -174,7 +177,7 @@ foreach inst [get_cells -hierarchical *] {
   if {[get_property $inst ref_name] ni $srams} continue
   set name [get_full_name $inst]
   set capture [cell_names [get_fanout -from [get_pins $name/A_DOUT*] -endpoints_only -only_cells -flat]]
-  foreach corner {slow fast} {
+  foreach corner [list $corner] {
     lassign [statistics [group_latencies $capture clk $corner]] count low mean high
     foreach pin_name {A_CLK B_CLK} {
       set arrival [pin_latency [get_pins $name/$pin_name] clk $corner]
@@ -192,8 +195,8 @@ foreach inst [get_cells -hierarchical *] {
   }
 }
 
-puts "\n$failed clock faults"
+puts "\n$failed clock faults at $corner"
 if {$failed > 0} {
   exit 1
 }
-puts "CLOCKS PASS"
+puts "CLOCKS PASS at $corner"
