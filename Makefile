@@ -110,21 +110,28 @@ $(STAMPS)/route-$(ROUTE_HASH): $(STAMPS)/grt-$(GRT_HASH)
 
 # Repair against the extraction of the routed layout, at the slow and fast
 # corners with sign-off's capacitance scaling, and a new route of the nets
-# that it changes (flow/eco_extract.tcl, flow/eco.tcl). It reads
-# 5_3_routed.odb, the router's result, and writes 5_route.odb for the finish
-# stage; a route stage from before the ECO stage existed left no copy, which
-# is then made here.
+# that it changes (flow/eco_extract.tcl, flow/eco.tcl). Two rounds, because
+# nets routed again in the first can differ from their placement estimate:
+# on run r07's layout, SRAM write-data pins went from 0.71 to 0.92 ns of slew.
+# It reads 5_3_routed.odb, the router's result, and writes 5_route.odb for the
+# finish stage; a route stage from before the ECO stage existed left no copy,
+# which is then made here.
 eco: $(STAMPS)/eco-$(ECO_HASH)
+
+define eco_round
+	$(ORFS) run RUN_SCRIPT=flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_extract_$(3) ECO_INPUT=$(1) ECO_SPEF=5_4_$(3)
+	sed 's/^\*C_UNIT 1 PF$$/*C_UNIT 1.12 PF/' $(RESULTS)/5_4_$(3).spef > $(RESULTS)/5_4_$(3)_slow.spef
+	sed 's/^\*C_UNIT 1 PF$$/*C_UNIT 0.88 PF/' $(RESULTS)/5_4_$(3).spef > $(RESULTS)/5_4_$(3)_fast.spef
+	grep -q '^\*C_UNIT 1.12 PF$$' $(RESULTS)/5_4_$(3)_slow.spef
+	grep -q '^\*C_UNIT 0.88 PF$$' $(RESULTS)/5_4_$(3)_fast.spef
+	$(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$(3) ECO_INPUT=$(1) ECO_SPEF=5_4_$(3) ECO_OUTPUT=$(2)
+endef
 
 $(STAMPS)/eco-$(ECO_HASH): $(STAMPS)/route-$(ROUTE_HASH)
 	rm -f $(STAMPS)/eco-*
 	test -f $(RESULTS)/5_3_routed.odb || cp $(RESULTS)/5_route.odb $(RESULTS)/5_3_routed.odb
-	$(ORFS) run RUN_SCRIPT=flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_extract
-	sed 's/^\*C_UNIT 1 PF$$/*C_UNIT 1.12 PF/' $(RESULTS)/5_4_routed.spef > $(RESULTS)/5_4_routed_slow.spef
-	sed 's/^\*C_UNIT 1 PF$$/*C_UNIT 0.88 PF/' $(RESULTS)/5_4_routed.spef > $(RESULTS)/5_4_routed_fast.spef
-	grep -q '^\*C_UNIT 1.12 PF$$' $(RESULTS)/5_4_routed_slow.spef
-	grep -q '^\*C_UNIT 0.88 PF$$' $(RESULTS)/5_4_routed_fast.spef
-	$(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(call eco_round,5_3_routed.odb,5_4_eco_first.odb,first)
+	$(call eco_round,5_4_eco_first.odb,5_route.odb,second)
 	touch $@
 
 # Final database, netlist and GDS streamed from it

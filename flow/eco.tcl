@@ -2,14 +2,14 @@
 # eco.tcl: repair of the routed database against extracted parasitics
 # ============================================================================
 
-# Run by 'make eco' through the flow's own environment (ORFS 'run'), on the
-# routed and filled database 5_3_routed.odb and its extraction at the slow
-# and fast corners (flow/eco_extract.tcl, a session of its own). Repair runs
-# against that extraction, and only the nets that it changes are routed
-# again. The result is 5_route.odb for the finish stage.
+# Run by 'make eco' through the flow's own environment (ORFS 'run'), on a
+# routed and filled database (ECO_INPUT) and its extraction at the slow and
+# fast corners (ECO_SPEF, from flow/eco_extract.tcl in a session of its own).
+# Repair runs against that extraction, and only the nets that it changes are
+# routed again. The result is ECO_OUTPUT.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_routed.odb 5_route.sdc
+load_design $::env(ECO_INPUT) 5_route.sdc
 
 if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
   set_dont_use $::env(DONT_USE_CELLS)
@@ -30,7 +30,7 @@ set_max_transition 1.0 [current_design]
 # the extraction.
 estimate_parasitics -placement
 foreach corner {slow fast} {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_routed_$corner.spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/$::env(ECO_SPEF)_$corner.spef
 }
 
 proc report_state {label} {
@@ -251,4 +251,4 @@ if {![design_is_routed]} {
 # No extraction in this session: it rewrites the wires in memory and drops
 # the router's patches (run r08, which wrote its database after one, left
 # 9,771 minimum-area markers).
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
