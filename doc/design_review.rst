@@ -92,3 +92,107 @@ the following table.
      - medium
      - A marker record with frame and row ahead of each row's first measurement record.
      - bench runs ``dense`` and ``random``
+
+2 Settings queue for short frames
+=================================
+
+Frames of one to three rows are specified, each processed with the settings
+copied at its own first group (specification, sections 2.1 and 4). The frozen
+RTL kept one snapshot, rewritten at every frame start, so a frame of one or
+two rows that was followed at once by another frame used a later frame's
+settings. The change adds a queue of three copies in ``ewc_control``. A frame
+start pushes the register values, and ``settings_advance`` from the front
+moves the oldest copy into the snapshot when the frame's first group leaves
+the window stage. The change was reviewed against the statement of work, the
+specification and the interface datasheet alone.
+
+2.1 Cases worked through
+------------------------
+
+The RTL read was the change to ``ewc``, ``ewc_front`` and ``ewc_control``, the
+row flags of the input and row-buffer stages, and the units that load from the
+snapshot (suppression, issue, engines and pairing). A copy is pushed at the
+edge that accepts column 0 of a frame's first row r, and popped at the advance
+that takes column 3 of row r+2, when that group leaves the window stage. Only
+the frames that start in rows r+1 and r+2 can push in between, so at most three
+copies wait, and only while one-row frames follow each other. A push and a pop
+never fall on one edge. Flush padding advances the front, so the queue is empty
+when a flush ends. A reset of ``clk`` clears the count and every row flag up to
+the window stage, so no pop comes without its push and the copies, which have
+no reset, are never read before they are written. The next snapshot load comes
+at least 256 advances after the one before, by which time the first group has
+passed every unit that loads from the snapshot. Both gate enables carry
+``stall`` and ``hold`` through ``front_advance``, and ``u_pending_gate`` takes
+``scan_enable``. The registers, ``STATUS``, the counters and the read-back are
+unchanged.
+
+2.2 Checks run
+--------------
+
+The checks that were run on the changed RTL are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Check
+     - Result
+   * - Bench, all 11 runs (``signoff run --only bench``)
+     - pass, 15 of 15 items
+   * - Bench runs with a checker bound to ``ewc_control``
+     - at most 3 copies (run ``short``), no push and pop at one edge, no overflow or underflow, every reset of ``clk`` met an empty queue
+   * - Run ``short`` on the frozen RTL
+     - fail, 8 map errors from row 4 on
+   * - Case written for this review and not kept: ten one-row frames at full rate, one-row frames with backpressure and a flush requested mid-row, a reset of ``clk`` with three copies waiting, then short frames after it
+     - pass, and fail on the frozen RTL
+   * - Four-state reset check on RTL (``scripts/check_reset.sh``)
+     - pass, 2,937 cycles, no unknown control output
+   * - Mutants (``signoff run --only mutants``)
+     - pass, no drawn mutant falls in the queue
+   * - ``ewc_control`` alone in Yosys, typical library, before scan
+     - 432 to 650 flip-flops, 31,558 to 48,509 um2
+   * - ``pix_valid`` to the enable of ``u_snapshot_gate``, routed layout of the frozen RTL, slow, extracted
+     - slack 3.44 ns
+
+The extra 16,950 um2 raise the starting utilization from about 51.7% to 52.4%,
+within the 52 +/- 1% that the floorplan check accepts in the frozen outline.
+The queue's 216 mux selects go on the ``frame_started`` net whose slack is
+given above, so no new critical path is expected. Synthesis, placement and
+sign-off timing of the changed RTL, the crossing, gate-level, equivalence and
+scan shift checks, and the reset check on a netlist were not run. The queue
+bound rests on the reasoning above and on simulation, with no formal proof.
+
+2.3 Findings
+------------
+
+The findings are given in the following table. None blocks the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix asked for
+     - Covered by
+   * - R14
+     - No run resets ``clk`` while a copy waits. With the reset of ``pending_count`` removed (a mutant of the kind "never reset" that the mutant check draws), all 11 bench runs still pass. The review case above, with three one-row frames waiting at the reset, fails with 8 map errors.
+     - medium
+     - Add to run ``short`` a reset of ``clk`` with three copies waiting, and short frames after it, the first without a new write.
+     - review case only
+   * - R15
+     - A push and a pop never meet, so the subtraction in ``push_slot`` and the push into a shifting queue are unreachable. ``push_slot = pending_count`` passes every run, including the review case, and will survive as a mutant if drawn.
+     - low
+     - Drop the unreachable path, and assert in simulation that no push meets three waiting copies and no pop meets none.
+     - checker bound for this review
+   * - R16
+     - The new row of the interface datasheet, section 3.3, repeats the rule of the specification, section 4, names only frames of one or two rows back to back, and is not a case of two requests that meet.
+     - low
+     - Drop the row, since the rows on writes during a frame and at a frame's first group already give the outcome.
+     - none needed
+   * - R17
+     - The specification, section 2.3, says a frame's last two rows are completed by the next frame's first rows or a flush. After a one-row frame they are completed by rows of two later frames, or by one row and flush padding.
+     - low
+     - Say the rows that follow, of later frames or flush padding.
+     - run ``short``
