@@ -174,7 +174,6 @@ Case                                                          Outcome
 A read and a write of one register taken at the same edge     the read returns the value before the write
 A write to a setting during a frame                           used from the next frame that starts after the write
 A write at the edge that accepts a frame's first group        used from the frame after that one
-Frames of one or two rows back to back                        each frame uses the settings copied at its first group
 A counter read while it counts                                the value at the edge that takes the read address
 A counter event at the edge of ``CONTROL.CLEAR``              lost; the counter reads 0 after the clear
 ``STATUS`` write of 1 at the edge that sets the same bit      the bit stays set

@@ -95,8 +95,8 @@ or a reset of ``clk``.
 ---------
 
 The map of a frame's last two rows depends on the rows that follow. Those are
-either the next frame's first rows, which enter with the border rules of
-section 3.1, or a flush. A flush is requested by writing 1 to
+the first rows of the frames that follow, which enter with the border rules
+of section 3.1, or flush padding, or both after a frame of one row. A flush is requested by writing 1 to
 ``CONTROL.FLUSH``. It starts at the next row boundary, which is immediately
 when the next group to be accepted is at column 0, and otherwise after the
 rest of the row has been accepted. The channel
