@@ -4,13 +4,21 @@
 
 # The platform's values are nominal, while sign-off scales the extracted
 # capacitance by 1.12 at the slow corner and 0.88 at the fast one. On run
-# r08's final layout, the extraction held 7% more signal capacitance and 28%
-# more clock capacitance than the placement estimate of the same nets, and
-# the estimate read +0.015 ns of setup slack where sign-off read -0.541 ns.
-# Capacitance is scaled by both factors, each corner on its own. Resistance
-# keeps the platform's values, which overstate the RC of long nets (0.64 of
-# the estimate after extraction) and understate short ones.
+# r08's final layout, against sign-off's -0.541 ns of setup and +0.060 ns of
+# hold, the estimates read as follows.
+#
+#   Estimate         Platform values       These values
+#   Placement        +0.015 / -0.038 ns    -0.356 / -0.073 ns
+#   Global route     -0.730 / -0.159 ns    -0.525 / +0.027 ns
+#
+# The extraction held 7% more signal and 28% more clock capacitance than the
+# placement estimate of the same nets, so the wires take those factors on
+# top of the corner's. Global routes already follow the detours, so layers
+# take the corner's factor alone, and 0.6 of the platform's resistance: on
+# long nets the extracted RC product was 0.64 of the estimate.
 
+set scale(slow)        1.12
+set scale(fast)        0.88
 set scale(signal,slow) [expr {1.07 * 1.12}]
 set scale(signal,fast) [expr {1.07 * 0.88}]
 set scale(clock,slow)  [expr {1.28 * 1.12}]
@@ -29,8 +37,8 @@ set layer_rc {
 }
 foreach corner {slow fast} {
   foreach {layer resistance capacitance} $layer_rc {
-    set_layer_rc -corner $corner -layer $layer -resistance $resistance \
-      -capacitance [expr {$capacitance * $scale(signal,$corner)}]
+    set_layer_rc -corner $corner -layer $layer -resistance [expr {$resistance * 0.6}] \
+      -capacitance [expr {$capacitance * $scale($corner)}]
   }
   foreach {via resistance} {Via1 2.0E-3 Via2 2.0E-3 Via3 2.0E-3 Via4 2.0E-3 TopVia1 0.4E-3 TopVia2 0.22E-3} {
     set_layer_rc -corner $corner -via $via -resistance $resistance
