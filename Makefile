@@ -31,7 +31,7 @@ GRT_INPUTS       = flow/route.mk
 ROUTE_INPUTS     =
 ECO_INPUTS       = flow/eco_extract.tcl flow/eco.tcl
 FINISH_INPUTS    =
-VIEWS_INPUTS     = flow/views.tcl constraints/ewc_shift.sdc
+VIEWS_INPUTS     = flow/views.mk flow/views.tcl constraints/ewc_shift.sdc
 
 chain_hash = $(shell (echo $(1); sha256sum $(2) </dev/null) | sha256sum | cut -c1-16)
 

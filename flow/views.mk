@@ -2,22 +2,28 @@
 # views.mk: hand-off views from the final database
 # ============================================================================
 
-# Each corner is written in a session of its own, because with several
-# corners loaded the timing views mix their clock-to-output delays.
+VIEW_MODES   = func shift
 VIEW_CORNERS = slow typ fast
+VIEW_SESSION = FLOW_HOME=$(FLOW_HOME) VIEWS_DIR=$(VIEWS) FINAL_DB=$(RESULTS)/6_final.odb \
+               openroad -no_splash -exit -threads $(NUM_CORES) flow/views.tcl
 
 views: $(STAMPS)/views-$(VIEWS_HASH)
 
+# Parasitics first, since every later session reads them. The constraints
+# come before the timing views, which are written from the standalone
+# functional SDC of their corner. Each corner gets sessions of its own,
+# because with several corners loaded the timing views mix their
+# clock-to-output delays.
 $(STAMPS)/views-$(VIEWS_HASH): $(STAMPS)/finish-$(FINISH_HASH)
 	rm -f $(STAMPS)/views-*
-	rm -rf $(VIEWS) && mkdir -p $(VIEWS)
+	rm -rf $(VIEWS) && mkdir -p $(VIEWS) $(BUILD)/logs
+	VIEW_STEP=parasitics $(VIEW_SESSION) > $(BUILD)/logs/views_parasitics.log 2>&1
+	for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
+	  VIEW_STEP=constraints VIEW_MODE=$$mode VIEW_CORNER=$$corner $(VIEW_SESSION) \
+	    > $(BUILD)/logs/views_$${mode}_$$corner.log 2>&1 || exit 1; \
+	done; done
 	for corner in $(VIEW_CORNERS); do \
-	  FLOW_HOME=$(FLOW_HOME) VIEW_CORNER=$$corner VIEWS_DIR=$(VIEWS) FINAL_DB=$(RESULTS)/6_final.odb \
-	    openroad -no_splash -exit -threads $(NUM_CORES) flow/views.tcl \
-	    > $(BUILD)/logs/views_$$corner.log 2>&1 || exit 1; \
+	  VIEW_STEP=model VIEW_CORNER=$$corner $(VIEW_SESSION) > $(BUILD)/logs/views_$$corner.log 2>&1 || exit 1; \
 	done
-	cp $(RESULTS)/6_final.v $(VIEWS)/ewc.v
 	cp $(RESULTS)/6_final.gds $(VIEWS)/ewc.gds
-	cp constraints/ewc_func.sdc constraints/ewc_shift.sdc $(VIEWS)/
 	touch $@
-
