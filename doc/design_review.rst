@@ -180,7 +180,7 @@ The findings are given in the following table. None blocks the change.
      - No run resets ``clk`` while a copy waits. With the reset of ``pending_count`` removed (a mutant of the kind "never reset" that the mutant check draws), all 11 bench runs still pass. The review case above, with three one-row frames waiting at the reset, fails with 8 map errors.
      - medium
      - Add to run ``short`` a reset of ``clk`` with three copies waiting, and short frames after it, the first without a new write.
-     - review case only
+     - bench run ``short``, which fails with the reset of ``pending_count`` removed
    * - R15
      - A push and a pop never meet, so the subtraction in ``push_slot`` and the push into a shifting queue are unreachable. ``push_slot = pending_count`` passes every run, including the review case, and will survive as a mutant if drawn.
      - low

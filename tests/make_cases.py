@@ -1110,8 +1110,10 @@ def case_registers():
 
 
 def case_short():
-    """Frames of one to three rows back to back, each with its own settings."""
-    case = Case("short", 101, "frames of one to three rows, back to back and among normal frames")
+    """Frames of one to three rows back to back, each with its own settings,
+    and a reset of clk while settings copies wait."""
+    case = Case("short", 101, "frames of one to three rows, back to back, among normal frames "
+                "and across a clk reset")
     rng = case.rng
     case.configure(grey=128, magnitude=32, width=(pixels(3), pixels(12)), gap=(pixels(3), pixels(20)))
 
@@ -1148,6 +1150,15 @@ def case_short():
     frames([1], sof=False)
     case.flush()
     frames([2, 1, 4], sof=False)
+
+    # Reset of clk with three copies waiting, one-row frames at full rate
+    case.mode(gap=0, edge=0, record=0)
+    frames([3, 1, 1])
+    case.frame(scene(1, 0), hooks={(0, 2): [lambda: case.clock_reset(6)]}, stop_at=(0, 2))
+
+    # Short frames after it, the first one without a new write
+    case.frame(scene(1, 1), sof=False)
+    frames([1, 2, 1, 3])
     case.finish()
     return case
 
