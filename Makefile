@@ -167,9 +167,12 @@ signoff: $(STAMPS)/finish-$(FINISH_HASH)
 	  exit $$(( verdict || checks || views ))
 
 # Layout picture for the README, from the final database
+# The GUI stays open after an error in the script, so it runs under a
+# time-out.
 picture: $(STAMPS)/finish-$(FINISH_HASH)
 	PICTURE_DB=$(RESULTS)/6_final.odb PICTURE_PNG=doc/layout.png \
-	  xvfb-run -a openroad -gui -no_splash flow/picture.tcl
+	  timeout 300 xvfb-run -a openroad -gui -no_splash flow/picture.tcl
+	test -s doc/layout.png
 
 # ----------------------------------------------------------------------------
 # Checks

@@ -3,19 +3,24 @@
 # ============================================================================
 
 read_db $::env(PICTURE_DB)
-
 gui::fit
+
+# Cells, SRAMs and the clock tree's wires
+# The signal wires cover the whole core at this size and hide the cells, so
+# only the clock nets are drawn, and the SRAMs are filled by a highlight.
 gui::set_display_controls "*" visible false
-gui::set_display_controls "Layers/*" visible true
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Shape Types/*" visible true
-gui::set_display_controls "Nets/*" visible true
-gui::set_display_controls "Nets/Power" visible false
-gui::set_display_controls "Nets/Ground" visible false
-gui::set_display_controls "Instances/Physical/Fill cell" visible false
-gui::set_display_controls "Misc/Scale bar" visible true
+foreach control {"Instances/*" "Layers/*" "Shape Types/*" "Nets/Clock" "Misc/Scale bar"} {
+  gui::set_display_controls $control visible true
+}
+foreach control {"Instances/Physical/Fill cell" "Nets/Power" "Nets/Ground"} {
+  gui::set_display_controls $control visible false
+}
+select -type Inst -name *u_macro -highlight 3
+gui::clear_selections
 
 # About 640 pixels across the die
-set width [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] dx]]
-save_image -resolution [expr {$width / 640.0}] -area [list 0 0 $width [ord::dbu_to_microns [[[ord::get_db_block] getDieArea] dy]]] $::env(PICTURE_PNG)
+set block  [ord::get_db_block]
+set width  [ord::dbu_to_microns [[$block getDieArea] dx]]
+set height [ord::dbu_to_microns [[$block getDieArea] dy]]
+save_image -resolution [expr {$width / 640.0}] -area [list 0 0 $width $height] $::env(PICTURE_PNG)
 exit
