@@ -203,35 +203,44 @@ module ewc_control (
   logic [71:0]      settings_copy;
   logic [2:0][71:0] pending;
   logic [1:0]       pending_count;
-  logic [1:0]       push_slot;
+  logic             pending_pop;
   logic             pending_clock;
   logic             snapshot_clock;
   logic [71:0]      snapshot;
 
   assign settings_copy = {settings[2][29:16], settings[2][13:0], settings[1][29:16], settings[1][13:0], settings[0][15:0]};
-  assign push_slot     = pending_count - 2'(settings_advance);
 
+  // The advance strobe comes from the pixel input through the front's flow
+  // control, so the pop is taken one cycle later from a register. The
+  // snapshot then still changes three advances before suppression loads it.
   always_ff @(posedge clk or negedge reset_n) begin
     if (!reset_n) begin
+      pending_pop   <= 1'b0;
       pending_count <= 2'd0;
     end else begin
-      pending_count <= pending_count + 2'(frame_started) - 2'(settings_advance);
+      pending_pop   <= settings_advance;
+      pending_count <= pending_count + 2'(frame_started) - 2'(pending_pop);
     end
   end
 
   ewc_clock_gate u_pending_gate (
     .clk         (clk),
-    .enable      (frame_started | settings_advance),
+    .enable      (frame_started | pending_pop),
     .scan_enable (scan_enable),
     .gated_clk   (pending_clock)
   );
 
+  // A push (column 0 of a frame's first row) and a pop (column 3 of a first
+  // row, one cycle later) never meet, so the data select needs only the
+  // registered pop and the count.
   always_ff @(posedge pending_clock) begin
     for (int i = 0; i < 3; i++) begin
-      if (frame_started && push_slot == 2'(i)) begin
+      if (pending_pop) begin
+        if (i < 2) begin
+          pending[i] <= pending[(i + 1) % 3];
+        end
+      end else if (pending_count == 2'(i)) begin
         pending[i] <= settings_copy;
-      end else if (settings_advance && i < 2) begin
-        pending[i] <= pending[(i + 1) % 3];
       end
     end
   end
@@ -240,7 +249,7 @@ module ewc_control (
   // simulation that starts in reset without an edge on reset_n.
   ewc_clock_gate u_snapshot_gate (
     .clk         (clk),
-    .enable      (settings_advance | ~reset_n),
+    .enable      (pending_pop | ~reset_n),
     .scan_enable (scan_enable),
     .gated_clk   (snapshot_clock)
   );
