@@ -196,3 +196,120 @@ The findings are given in the following table. None blocks the change.
      - low
      - Say the rows that follow, of later frames or flush padding.
      - run ``short``
+
+3 Registered pop of the settings queue
+======================================
+
+The settings queue of section 2 now pops from a register. ``pending_pop`` is
+set at the edge after ``settings_advance``, and both the queue and the snapshot
+are clocked by it in place of the strobe. The queue's data select no longer
+reads ``frame_started``. When ``u_pending_gate`` fires without a pop, the edge
+is taken as a push into slot ``pending_count``. The change takes
+``pix_valid`` out of the snapshot gate's enable and the 216 data selects of the
+queue, where run r10's clock-tree stage placed 209 setup misses. It was
+reviewed against the statement of work, the specification and the interface
+datasheet alone.
+
+3.1 Cases worked through
+------------------------
+
+The RTL read was ``ewc_control`` and ``ewc_front_input``, the row flags of
+``ewc_row_buffers`` and ``ewc_window_line``, and the units that load from the
+snapshot (suppression, issue, engines and pairing). ``window_first`` is set
+after the advance that takes column 2, so the strobe is the advance that takes
+column 3 and ``pending_pop`` is high only while column 4 is next. A push needs
+column 0. The count can only be cleared to 0 by a reset of ``clk``, which also
+clears ``pending_pop``. A push and a pop therefore never fall on one edge,
+under stalls, hold, backpressure and flushes. A frame's own push comes at
+least three edges before its pop, and at most three copies wait, as before.
+
+Had they met, the queue would shift and the push would be lost with the
+count unchanged. The frame would then load a leftover copy from slot 2, and a
+push with three copies waiting would be dropped and the count would wrap to 0.
+Neither case can occur, but nothing in the design or the testbench checks for
+it (R19).
+
+Suppression is the first unit to load. It loads at the fourth advance after
+the strobe, while the snapshot now changes at the first edge after it. At
+least three edges lie between them, whatever the stalls. The registered pop
+delays every snapshot change by exactly one clock, so the changes stay as far
+apart as before. Loads of the previous frame see the old value for one clock
+longer. The pop is not held by ``stall`` or ``hold``, so the snapshot can
+change in a held cycle. This is harmless because suppression and issue load
+only at an advance and pairing loads only with the stall low. A reset of
+``clk`` between the strobe and the pop clears ``pending_pop``, the count and
+every row flag. The group that carried the strobe is lost, and the snapshot
+returns to the reset values until the next frame's own copy arrives, as the
+specification (section 6) requires.
+
+``pending_pop`` is a scan flip-flop on the free-running ``clk``. It has the
+asynchronous reset of ``clk``, like ``write_pending``, and is covered by the
+four-state reset check. Both gates keep ``scan_enable``, and the snapshot gate
+keeps ``~reset_n``. Two statements of section 2 no longer hold. The gate
+enables no longer carry ``stall`` and ``hold``, and the data selects no
+longer hang on the ``frame_started`` net. The push edge is unchanged, so the
+rows of the interface datasheet, section 3.3, on writes during a frame and
+at a frame's first group, keep their outcome.
+
+3.2 Checks run
+--------------
+
+The checks that were run on the changed RTL are listed in the following
+table. The checker, the mutant and the forced resets existed only for this
+review and were not kept.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Check
+     - Result
+   * - Bench, all 11 runs (``signoff run --only bench``)
+     - pass, 15 of 15 items, 4 pixels per clock, latency 531 cycles
+   * - All 11 bench runs in Icarus, with a checker bound to ``ewc_control``, suppression, issue and pairing
+     - no push at a pop edge, no push with three copies waiting, no pop with none. Every load takes the copy pushed at its frame's first group, with exactly one pop before it. The pop leads the load by at least 3 edges (suppression), 5 (issue) and 19 (pairing), and by at most 254 at pairing (run ``dense``). There are 3 copies at most (run ``short``). Pops fall on stalled edges in 6 runs and on held edges in 3.
+   * - Internal reset of ``clk`` forced in the cycle between strobe and pop, with 1, 2 and 3 copies waiting (run ``short``) and with 1 (run ``random``, seed 1)
+     - the checker finds no error. The next frame loads its own copy in every unit. The bench reports map errors, because its case has no such reset.
+   * - ``pending_pop`` without its reset, the same 11 runs and the forced reset with 3 copies waiting
+     - every run passes and the checker finds no error
+   * - Four-state reset check on RTL (``scripts/check_reset.sh``)
+     - pass, 2,937 cycles, no unknown control output
+
+Synthesis, placement, clock-tree and sign-off timing of the changed RTL were
+not run. Neither were equivalence, gate-level, scan shift, mutant and coverage
+checks. The timing gain is taken from the change's own account of run r10.
+
+3.3 Findings
+------------
+
+The findings are listed in the following table. None blocks the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix asked for
+     - Covered by
+   * - R18
+     - ``frame_started`` still brings ``pix_valid`` and ``pix_sof`` to the enable of ``u_pending_gate`` and to ``pending_count``. That path has the same shape as the one to the snapshot gate that missed by 0.272 ns. No layout run of the changed RTL shows that the queue now meets timing. Run r10 has neither a row in the runs table nor a record.
+     - medium
+     - Take the changed RTL through the clock-tree stage and report these endpoints and the data input of ``pending_pop``. Record run r10 and that run. If the gate enable still misses, a registered push is not enough. It would take the copy one edge late and change the outcome of a write at a frame's first group, so the copy must still be taken at the original edge.
+     - the next layout run
+   * - R19
+     - The data select depends on a push and a pop never meeting, and on no push arriving with three copies waiting. A breach would pass silently, and the frame would use a leftover copy. The R15 assertion could not go into the testbench, because the design check rejects a testbench that reaches inside the design.
+     - low
+     - Put immediate assertions in ``ewc_control`` itself, as ``ewc_issue`` and the SRAM wrappers already do. They should cover a push at a pop, a push with three copies and a pop with none. This also closes R15.
+     - checker bound for this review
+   * - R20
+     - The mutant "``pending_pop`` never reset" is equivalent. ``settings_advance`` stays low for the whole of a reset of ``clk``, and that reset lasts at least three edges, so the register clears at the first of them. All runs pass with the mutant, including the forced reset with three copies waiting.
+     - low
+     - Keep the reset. If the mutant check draws this mutant, list it in the testbench's table of mutants that no port can catch, with this reason.
+     - none possible
+   * - R21
+     - The comment in ``ewc_control`` places the pop at "column 3 of a first row". The comment in ``ewc_front`` says that the strobe moves the copy into the snapshot.
+     - low
+     - Say that the strobe is the advance that takes column 3 of the row two below the frame's first row, or its padding, and that the copy moves at the next edge.
+     - none needed

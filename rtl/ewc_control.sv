@@ -223,6 +223,14 @@ module ewc_control (
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (reset_n) begin
+      assert (!(frame_started && pending_pop));
+      assert (!(frame_started && pending_count == 2'd3));
+      assert (!(pending_pop && pending_count == 2'd0));
+    end
+  end
+
   ewc_clock_gate u_pending_gate (
     .clk         (clk),
     .enable      (frame_started | pending_pop),
@@ -230,9 +238,9 @@ module ewc_control (
     .gated_clk   (pending_clock)
   );
 
-  // A push (column 0 of a frame's first row) and a pop (column 3 of a first
-  // row, one cycle later) never meet, so the data select needs only the
-  // registered pop and the count.
+  // A push (column 0 of a frame's first row) and a pop (the edge after the
+  // advance that takes column 3, so column 4 is next) never meet, so the data
+  // select needs only the registered pop and the count.
   always_ff @(posedge pending_clock) begin
     for (int i = 0; i < 3; i++) begin
       if (pending_pop) begin

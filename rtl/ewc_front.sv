@@ -198,8 +198,9 @@ module ewc_front (
     .suppress_row_start   (suppress_row_start)
   );
 
-  // A frame's first group at the window stage moves its settings copy into
-  // the snapshot, four advances before suppression loads from it.
+  // The advance that takes column 3 of the row two below a frame's first row
+  // (or its padding) strobes the settings queue, whose copy moves into the
+  // snapshot at the next edge, three advances before suppression loads it.
   assign settings_advance = front_advance & entry_group_real & entry_group_top & entry_first;
 
   // Stage 8: suppression and output register
