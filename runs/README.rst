@@ -27,6 +27,8 @@ r05    209ca5a                           sign-off    -0.686      -7.655       -0
 r06    209ca5a                           complete    -0.686      -7.655       -0.147    0         0      n/a           ``r06_complete_signoff.rst``
 r07    7244764                           complete    -0.887      -2.757       -0.041    0         0      n/a           ``r07_clean_build_signoff.rst``
 r08    7244764                           ECO         -0.541      -1.753       met       0         n/a    n/a           ``r08_eco_signoff.rst``
+r09    7244764                           clock tree  -0.196      -0.316       +0.093    n/a       n/a    n/a           ``r09_correlation_and_trials.rst``
+r09    7244764 (r07's route)             ECO trial   -0.149      -0.255       +0.016    0         n/a    n/a           ``r09_correlation_and_trials.rst``
 =====  ================================  ==========  ==========  ===========  ========  ========  =====  ============  ==============================
 
 RTL freeze

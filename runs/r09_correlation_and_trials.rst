@@ -146,9 +146,9 @@ first round's layout.
 Tree-stage trial
 ================
 
-The flow of commit 6f29c21 (before its SRAM input fix and the layer RC) ran
-from an empty folder to the global route stage on the RTL at 7244764,
-4 threads. Its log gave the following lines.
+The working tree that became commit 6f29c21, without that commit's SRAM
+input walk and delay-cell protection, ran from an empty folder to the global
+route stage on the RTL at 7244764, 4 threads. Its log gave the following lines.
 
 ::
 
