@@ -26,9 +26,8 @@ set_max_transition 1.0 [current_design]
 # Extraction
 # ----------------------------------------------------------------------------
 
-# Nets that the repair changes are estimated from placement, the others keep
-# the extraction.
-estimate_parasitics -placement
+# No placement estimate goes first: with one, the second round's repair
+# stopped on EST-0104 (inconsistent parasitics state) in run r10.
 foreach corner {slow fast} {
   read_spef -corner $corner $::env(RESULTS_DIR)/$::env(ECO_SPEF)_$corner.spef
 }
