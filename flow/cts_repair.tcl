@@ -29,6 +29,7 @@ buffer_sram_inputs
 # that hold missed by 81 ps at slow on rst_n (run r06). A delay cell goes
 # ahead of each first stage; func mode limits that path only to 7.04 ns. The
 # cells are kept from repair, whose unbuffering removed them at the tree.
+set reset_holds {}
 foreach {pattern name} {u_reset_sync.stage1_n*/D reset_hold_clk u_axi_reset_sync.stage1_n*/D reset_hold_axi} {
   set pin  [get_pins $pattern]
   set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
@@ -38,8 +39,12 @@ foreach {pattern name} {u_reset_sync.stage1_n*/D reset_hold_clk u_axi_reset_sync
     -location [list [expr {$x / double([[ord::get_db_block] getDbUnitsPerMicron])}] \
       [expr {$y / double([[ord::get_db_block] getDbUnitsPerMicron])}]] \
     -buffer_name $name -net_name ${name}_net
-  set_dont_touch [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+  lappend reset_holds [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
 }
+
+# Supplies first: in run r10 the kept cells' supply pins stayed on no net.
+global_connect
+set_dont_touch $reset_holds
 
 detailed_placement
 estimate_parasitics -placement
