@@ -42,9 +42,12 @@ foreach {pattern name} {u_reset_sync.stage1_n*/D reset_hold_clk u_axi_reset_sync
   lappend reset_holds [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
 }
 
-# Supplies first: in run r10 the kept cells' supply pins stayed on no net.
+# The SRAM input buffers are kept too: in run r10 the setup repair's
+# unbuffering removed 321 of 337, and two address pins then missed their slew
+# limit. Supplies first, since global_connect skips kept cells (run r10 left
+# the delay cells' supply pins on no net).
 global_connect
-set_dont_touch $reset_holds
+set_dont_touch [concat $reset_holds [get_cells -quiet sram_input_*]]
 
 detailed_placement
 estimate_parasitics -placement
