@@ -29,18 +29,24 @@ r07    7244764                           complete    -0.887      -2.757       -0
 r08    7244764                           ECO         -0.541      -1.753       met       0         n/a    n/a           ``r08_eco_signoff.rst``
 r09    7244764                           clock tree  -0.196      -0.316       +0.093    n/a       n/a    n/a           ``r09_correlation_and_trials.rst``
 r09    7244764 (r07's route)             ECO trial   -0.149      -0.255       +0.016    0         n/a    n/a           ``r09_correlation_and_trials.rst``
+r10    3fcf6f2                           clock tree  -0.284      -24.98       +0.065    n/a       n/a    n/a           ``r10_clean_build_signoff.rst``
+r10    3fcf6f2                           sign-off    +0.123      0            +0.013    0         0      n/a           ``r10_clean_build_signoff.rst``
 =====  ================================  ==========  ==========  ===========  ========  ========  =====  ============  ==============================
 
 RTL freeze
 ==========
 
 RTL freeze is declared at commit 7244764, the comparator change that run r06
-called for. Runs r07 on are made on that RTL. A later RTL change needs a
-reason from a report, a review or a failing test, named in its commit.
+called for. Runs r07 to r09 are made on that RTL. A later RTL change needs a
+reason from a report, a review or a failing test, named in its commit. Three
+have followed: the settings queue of commit 3fcf6f2 (the failing bench run
+``short``), on which run r10 is made; its registered pop in 8560d06 (run
+r10's tree-stage timing); and its assertions in bb13b84 (review finding
+R19). The last two have not been through a build.
 
 Record of figures
 =================
 
 ``runs/signoff.csv`` is written by ``signoff run --record`` (``make signoff
-SIGNOFF_ARGS=--record``); the committed file holds the 21 figures of run r08,
+SIGNOFF_ARGS=--record``); the committed file holds the 21 figures of run r10,
 against which later runs are compared.

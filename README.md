@@ -6,79 +6,86 @@ finds every edge to 1/64 pixel, measures feature widths and gaps along the row a
 measurements outside the programmed limits. It is hardened flat as one IHP SG13G2 macro (`ewc`) at 142 MHz, with
 about 31,000 logic cells, three profile engines and eight two-port SRAMs.
 
-**The design is not signed off.** Two complete `signoff run`s of the routed design, in both modes and at every corner,
-end SIGNOFF FAIL on the frozen RTL: run r07 (the flow without the ECO stage) is DRC and LVS clean and misses setup,
-hold, clock slew, four SRAM pin slews and one output budget; run r08 (the same layout after the ECO stage) meets hold
-everywhere and misses setup by less, but its database lost the router's patches, so its routing check fails. Each
-miss stands in `signoff/pending` with its figure.
+**The design is not signed off.** Run r10, `make signoff` of commit 0d65115 from a clean clone, meets setup and hold
+in both modes at every corner, clock slew, routing, LVS and DRC (0 markers), and ends SIGNOFF FAIL on two delay cells whose
+supply pins were left on no net (grid and IR checks) and on two SRAM address pins at 0.649 ns of slew against
+0.595 ns. Its target stopped in the second ECO round, and the first round's database was finished and signed off by
+hand in the same clone (record `runs/r10_clean_build_signoff.rst`). Four more checks failed only on rows of
+`signoff/pending` from run r08 that no longer matched a miss (setup, clock slew, routing, DRC), which are removed.
+Each real miss stands in `signoff/pending` with its figure and cause; the fixes (ae8bb4f for the supplies, e2f3dc7 for
+the SRAM input buffers, 33eb909 for the ECO stop) are committed and have not been through a build.
 
-**RTL freeze** is declared at commit 7244764. Later RTL changes need a reason from a report, a review or a failing
-test.
+**RTL.** RTL freeze was declared at commit 7244764. The settings queue of commit 3fcf6f2 (frames of one to three
+rows, each with its own settings) is the RTL of run r10. Commit 8560d06 takes the queue's pop from a register, and bb13b84 adds assertions; both came after
+run r10 and are reviewed (`doc/design_review.rst`, sections 2 and 3) but not built.
 
 ![Layout](doc/layout.png)
 
-The routed layout of run r07 (RTL of commit 7244764, flow of commit 50c2645, 2,090 x 1,314 um): the row buffers RB0
-to RB2 on the west edge, the gradient rows GM0, GM1 and GD on the north and south edges, and the open-edge table OE0
-and OE1 on the east edge around the pairing band. Made by `make picture` (`flow/picture.tcl`).
+The final layout of run r10 (2,090 x 1,314 um): the SRAMs are highlighted (row buffers RB0 to RB2 on the west edge,
+gradient rows GM0, GM1 and GD on the north and south edges, the open-edge table OE0 and OE1 on the east edge), the
+standard cells are grey, and of the routing only the clock tree is drawn, since the signal wires cover the whole core at
+this size. Made by `make picture` (`flow/picture.tcl`).
 
 ## Targets and results
 
-Each figure names the run that made it (records in `runs/`); both runs are on the RTL of commit 7244764. Run r07 is
-`make signoff` from an empty `build/` in a clean clone of commit 50c2645, signed off without the ECO stage; run r08
-continues that clone at commit 63e9ce7 through the ECO stage, finishing and `signoff run --record`.
+Each figure names the run that made it (records in `runs/`). Run r10 is commit 0d65115 (RTL of commit 3fcf6f2);
+run r08 is the earlier layout of RTL 7244764 after the ECO stage, given for comparison.
 
-| Target | Specification | r07 (no ECO) | r08 (ECO stage) |
+| Target | Specification | r10 | r08 |
 |---|---|---|---|
-| Main clock, setup | 7.04 ns at slow (1.08 V, 125 C), 5% OCV, 210 ps uncertainty | WNS -0.887 ns, 12 endpoints, TNS -2.757 ns | WNS -0.541 ns, 5 endpoints, TNS -1.753 ns |
-| Hold | met at every corner and mode, 50 ps uncertainty | -0.041 ns at fast (RB1 write data); shift mode -0.212 ns at slow on `rst_n` | met at every corner in both modes |
-| Port budgets | 3.2 / 3.5 / 3.8 / 5.6 ns, resets 7.04 ns | `pix_ready` misses by 0.139 ns at slow; the rest met | met |
-| AXI4-Lite clock | 14.08 ns, synchronous to `clk` | timed with `clk`; `axi_clk` 409 ps after `clk` at slow (own check) | timed with `clk`; `axi_clk` 47 ps after `clk` at slow and 70 ps before it at fast (own check passes) |
-| Clock slew | at most 150 ps at typical | 310 ps, 162 of 5,053 clock pins | 384 ps, 154 of 5,053 clock pins |
-| Electrical limits | the kit's slew and capacitance | 4 SRAM write-data pins at up to 0.709 ns against 0.595 ns | 2 SRAM enable pins (OE0) at 0.606 ns against 0.595 ns |
-| Routing, antennas | clean | no router marker, no antenna violation | antennas clean; 8,754 + 786 + 231 minimum-area and 13 spacing markers on Metal2 to Metal4 (patches lost) |
-| DRC, LVS | clean (kit decks, no waiver) | DRC 0 markers (862 KLayout rules; density not checked by the command); LVS 11 of 11 | DRC fails: 43,449 minimum-area markers on Metal2 to Metal4 and 6 Metal2 spacing markers (patches lost); LVS 11 of 11 |
-| Equivalence, RTL check, gate simulation, crossings | pass | pass (124 of 124 outputs and 5,113 registers equal to the RTL; gate simulation 20 of 20) | pass |
-| Static IR drop | under 3% per rail | 0.25% on VDD (2.94 mV), 0.20% on VSS | 0.22% on VDD (2.66 mV), 0.19% on VSS |
-| Power | reported | 124.2 mW on the workload run at typical (clock 41.9 mW, SRAMs 37.1 mW) | 124.3 mW on the workload run at typical (clock 41.7 mW, SRAMs 37.1 mW) |
+| Main clock, setup | 7.04 ns at slow (1.08 V, 125 C), 5% OCV, 210 ps uncertainty | met, +0.123 ns (RB0 read data into `capture_stored`) | -0.541 ns, 5 endpoints |
+| Hold | met at every corner and mode, 50 ps uncertainty | met: +0.072 ns func at fast, +0.013 ns shift at fast (`rst_n` into its synchronizer) | met |
+| Port budgets | 3.2 / 3.5 / 3.8 / 5.6 ns, resets 7.04 ns | met | met |
+| AXI4-Lite clock | 14.08 ns, synchronous to `clk` | `axi_clk` 44 ps before `clk` at slow, 94 ps before at fast (own check passes) | `axi_clk` 47 ps after `clk` at slow, 70 ps before at fast |
+| Clock slew | at most 150 ps at typical | 68 ps at worst | 384 ps, 154 pins |
+| Electrical limits | the kit's slew and capacitance | 2 SRAM address pins (RB0, RB2 `A_ADDR[6]`) at 0.649 ns against 0.595 ns | 2 SRAM enable pins at 0.606 ns |
+| Routing, antennas | clean | clean | 9,771 minimum-area markers (patches lost) |
+| DRC, LVS | clean (kit decks, no waiver) | DRC 0 markers (density not checked by the command); LVS 11 of 11 | DRC 43,449 markers; LVS 11 of 11 |
+| Power grid, IR drop | every cell on its supplies; under 3% per rail | fail: `reset_hold_clk`, `reset_hold_axi` supply pins on no net, so the IR check could not run | 0.22% on VDD |
+| Equivalence, RTL check, gate simulation, crossings | pass | pass (gate simulation 22 of 22) | pass |
+| Power | reported | 122.2 mW on the workload run at typical (clock 43.7 mW, SRAMs 37.0 mW) | 124.3 mW |
 | Throughput, latency | 4 pixels per clock; at most 534 cycles | 4.000 pixels per clock; 531 cycles | the same |
-| Bench, coverage, mutants | every run bit-exact; 90% lines and branches; 26/30 and 14/20 mutants | pass: 100% of lines, 99.4% of branches; 30 of 30 and 19 of 20 mutants | pass |
-| Size | about 32,000 cells, at most 64,000 | 32,131 cells counted by sign-off, buffers and ties aside | the same netlist |
-| Outline, starting utilization | 52%, 1.6:1 | core 2,069.28 x 1,288.98 um (2.667 mm2, 1.61:1), die 2,089.79 x 1,313.62 um (2.745 mm2); 52.2% at the floorplan, 61.8% routed | 62.0% routed |
-| Pin sides, layers | pixels west, outputs east, the rest south; signals Metal1 to Metal5, TopMetal2 free | `flow/check_floorplan.tcl` 95 of 95 (CI on commit 18e04c4); signals on Metal2 to Metal5 | the same |
+| Bench, coverage, mutants | every run bit-exact; 90% lines and branches; 26/30 and 14/20 mutants | pass, 11 runs (15 items); coverage and mutants pass, survivor 95 listed in `tb/README.rst` | pass, 10 runs |
+| Outline | die at most 2,745,200 um2 (the locked goal) | die 2,089.79 x 1,313.62 um, core 2,069.28 x 1,288.98 um, set by coordinates | the same outline |
+| Flow against sign-off | within about 25 ps | ECO extraction +0.123 / +0.072 ns against sign-off's +0.123 / +0.072 ns | -0.952 against -0.541 ns |
 
 ## Status
 
 Closed:
 
-- The full-size RTL (every unit, eight SRAMs, P = 3) and its reference model; RTL freeze at commit 7244764. The
-  self-checking bench passes all ten runs bit-exact, and coverage and mutants pass; CI runs all three on every landing.
-- `make signoff` from an empty `build/` in a clean clone: 4 h 8 min on 8 threads, with other runs beside it (1 h 44
-  min to the routed database, 1 h 20 min for the ECO stage, 4 min to finish, 57 min for the sign-off, then the own
-  checks; runs r07 and r08). It ran in two parts: the clone was moved from commit 50c2645 to 63e9ce7 after its route
-  stage, whose stamps held. Its own checks stopped at the clock check, which reads parasitics estimated from
-  placement in the target (`axi_clk` 271 ps ahead of `clk` at fast there, 70 ps with sign-off's extraction).
-- Complete sign-off runs of routed layouts in both modes at the three corners (r06, r07, r08), with DRC, LVS,
-  equivalence, the RTL check, gate simulation, crossings, power and IR drop; `runs/signoff.csv` holds run r08's figures.
-- The project's own checks: floorplan, supplies, four-state reset, scan shift through all eight chains (passes on run
-  r07's final netlist), clock balance, and latency. Each was seen to fail once on a broken input.
+- Setup and hold in both modes at every corner, port budgets, clock slew at typical, routing and antennas, LVS,
+  equivalence, gate simulation, crossings (run r10).
+- Correlation: the ECO stage extracts in a session of its own as sign-off does and reads the same figures; the
+  placement and global-route estimates are scaled to the extraction (`flow/parasitics.tcl`, record r09).
+- The ECO stage routes only the nets that it changes (459 nets in run r10's first round, 28 min 39 s).
+- Frames of one to three rows are specified and tested (bench run `short`), and the RTL gives the specified outcome.
+- The outline is set by coordinates and held by the floorplan check; `make checks` runs every check and reports each;
+  the clock check reads each corner's extraction of the final layout in a session of its own.
 
 Open (each sign-off item with its figure in `signoff/pending`):
 
-- Setup at slow: -0.541 ns on 5 endpoints after the ECO stage (r08), -0.887 ns without it (r07), from pairing
-  `stage1_edge` into the distance lanes' `stage2_offset_term`.
-- Clock slew at typical: 384 ps (r08), 310 ps (r07), against 150 ps. The far-leaf step of the clock tree missed every
-  register whose name holds a bracket; commit 0ba9b5f maps the pins through the timer and adds 514 leaf buffers on run
-  r07's tree, but has not been run through routing.
-- Run r08's routing and DRC markers (43,449 minimum-area, 6 spacing): the ECO stage wrote its database after its
-  closing extraction, which drops the router's patches. Commit 8147ad4 writes the database first; the stage has not
-  been run again. Run r07's layout, without the stage, is DRC clean.
-- Two SRAM enable pins at 0.606 ns of slew against 0.595 ns (r08).
-- The own clock check (`scripts/check_clocks.tcl`): the clock pins of GM1 arrive 24 ps after the mean of their
-  capture registers at slow (r08; 19 ps in r07); the other SRAM clock pins lead theirs. The ECO stage's recount of the
-  balance buffers brought `axi_clk` from 409 ps after `clk` at slow (r07) to 47 ps (r08).
+- Two delay cells ahead of the reset synchronizers have their supply pins on no net (grid fails, IR cannot run):
+  `global_connect` skips cells marked dont_touch. Fixed in ae8bb4f, not built.
+- Two SRAM address pins at 0.649 ns of slew: the setup repair at the tree removed 321 of the 337 buffers that the
+  flow had put ahead of SRAM input pins, and a second ECO round, rerun on r10's database, left the pins at 0.65 ns.
+  The buffers are kept from repair in e2f3dc7, not built.
+- The second ECO round stopped on EST-0104 in run r10; fixed in 33eb909, with which the round ran to 0 routing and
+  antenna violations on r10's database (setup +0.073 ns, hold +0.099 ns, extracted), not built in one piece.
+- The own clock check: the clock pins of five SRAMs arrive after their capture registers' mean, up to 284 ps at slow
+  (OE1); `axi_clk` is balanced to `clk` (-44 ps at slow, -94 ps at fast).
+- The `make signoff` target did not run in one piece (record r10), and release 1.0 has not been made.
+- The Liberty views are optimistic against flat timing (`doc/integration.rst`, from run r08), so they are for
+  planning only; the integration notes were not regenerated from run r10.
+- Review finding R20 (a mutant that no port can see, if drawn). For R18, a trial of 8560d06 to global route left no
+  miss in the queue (record r10); it has not been routed.
 
-The figures in this file come from the runs named in the table, on the RTL commits given there; the documents and
-scripts are those of the commit that holds this README.
+The figures in this file come from run r10 on commit 0d65115 unless a row names run r08; the documents and scripts
+are those of the commit that holds this README.
+
+## Release
+
+No release has been made. Release 1.0 is to come from a clean rebuild of one commit that carries the fixes above,
+with `make signoff`, `make views` and `signoff run signoff/ewc.toml --release`.
 
 ## Building and testing
 
@@ -88,17 +95,18 @@ The test command, which CI runs through `.ci/run`, is:
 
 It runs the reference model's self-checks, `signoff run signoff/ewc.toml --only lock,design,bench,coverage,mutants`,
 the flow through global placement, the floorplan, supply and reset checks, and `signoff run --early` on the placed
-database. It took about 11 minutes on 4 threads here.
+database. It took about 11 minutes on 4 threads here (a clean clone of commit a162f11, empty HOME).
 
 The main targets are given below. Each stage saves its database under `build/ewc/results/` and is redone only when
 the content of its inputs changes.
 
 | Target | What it does |
 |---|---|
-| `make synth`, `floorplan`, `place`, `detail-place`, `cts`, `grt`, `route`, `eco`, `finish` | the flow, stage by stage, up to the final database and GDS; `eco` repairs the routed database against its own extraction and routes it again (`flow/eco.tcl`) |
-| `make views` | hand-off views: GDS, LEF, Liberty for each corner, final netlist, SPEF and SDC, under `build/ewc/views/` |
-| `make signoff` | every stage from an empty `build/`, then the complete `signoff run signoff/ewc.toml` and `make checks`; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
-| `make checks` | the project's own checks: floorplan, supplies, four-state reset, scan shift, clock balance, latency |
+| `make synth`, `floorplan`, `place`, `detail-place`, `cts`, `grt`, `route`, `eco`, `finish` | the flow, stage by stage, up to the final database and GDS; `eco` runs two rounds of repair against the routed layout's extraction, each routing only the nets that it changes (`flow/eco_extract.tcl`, `flow/eco.tcl`) |
+| `make views` | hand-off views under `build/ewc/views/`: GDS, LEF, Liberty and SPEF for each corner, the final netlist, and standalone SDC for each mode and corner (`flow/views.mk`) |
+| `make signoff` | every stage from an empty `build/`, then the complete `signoff run signoff/ewc.toml`, `make checks` and `make views`; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make checks` | the project's own checks, each run and reported even after one fails: floorplan, supplies, four-state reset, scan shift, clocks (each corner on sign-off's extraction), latency |
+| `make picture` | the layout picture above, from the final database |
 | `make test-function` | bench, coverage and mutants through `signoff` |
 | `make clean` | removes `build/ewc` |
 
@@ -117,5 +125,6 @@ Python 3 with pytest, Xvfb for the layout picture, and the IHP SG13G2 PDK in `$P
 | `doc/specification.rst` | what the channel computes, flow control, clocks, resets, memories and floorplan |
 | `doc/interface.rst` | ports, streams, AXI4-Lite protocol and registers |
 | `doc/integration.rst` | notes for the chip integrator |
-| `doc/design_review.rst` | review findings on the plan, their fixes and the tests that cover them |
+| `doc/design_review.rst` | review findings on the plan and on later RTL changes, their fixes and the tests that cover them |
+| `tb/README.rst` | the testbench's runs and the surviving mutant |
 | `runs/README.rst` | the table of runs, with a record of each run that decided something |
