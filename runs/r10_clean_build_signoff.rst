@@ -57,6 +57,8 @@ ECO round 2                     stopped after 1 min 23 s (07:18:47)
 Finish (part two)               2 min 59 s (07:41:07)
 Sign-off (part two)             about 55 min, DRC 54 min 51 s
 Own checks                      about 3 min (08:39:22)
+Views                           5 min 20 s (08:44:42)
+Part two in all                 1 h 6 min 33 s
 ==============================  ==================================
 
 Timing through the flow
@@ -174,6 +176,8 @@ not signed off.
 Not checked here
 ================
 
-The second ECO round did not run in this build. ``make views`` ran after
-the checks; the integration notes were not regenerated from this run, and
-``doc/integration.rst`` still names run r08.
+The second ECO round did not run in this build. ``make views`` built every
+view after the checks (GDS, LEF, Liberty and SPEF at three corners,
+netlist, standalone SDC for both modes at three corners); the view checks
+(``scripts/view_check_timing.tcl``, ``view_lef_pins.tcl``) were not run on
+them, and ``doc/integration.rst`` still names run r08.
