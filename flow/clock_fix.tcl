@@ -125,7 +125,19 @@ proc ::split_far_leaves {} {
 # the read path. Each SRAM's clock pins are moved to a buffer of their own,
 # fed from the first net up the tree whose arrival, plus the buffer, lies
 # ::sram_lead ahead of the mean arrival at the capture registers.
-set ::sram_lead     0.10
+#
+# The lead was 0.10 ns until run r10, whose taps were all planned that far
+# ahead at the tree with placement estimates. Routed and extracted, five SRAMs
+# were then clocked after their capture registers' mean, by up to +284 ps at
+# slow (OE1) and +169 ps at fast (OE0): the taps sat on the tree builder's
+# delay-buffer chains, whose routed stages came out later than estimated
+# (OE1's tap net at 3.114 ns routed against 2.939 ns at the tree), while the
+# placement estimate reads the whole tree about 185 ps early (run r09). The
+# lead of 0.45 ns takes the taps two to four delay buffers further up. The
+# cost is on the paths into the SRAMs, whose worst setup slack at slow was
+# 0.90 ns in r10 (RB1 A_MEN); the read paths out of them, the block's worst
+# (+0.12 ns), gain.
+set ::sram_lead     0.45
 set ::sram_buffer   0.12
 set ::sram_masters  {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist}
 
