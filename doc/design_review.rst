@@ -297,7 +297,7 @@ The findings are listed in the following table. None blocks the change.
      - ``frame_started`` still brings ``pix_valid`` and ``pix_sof`` to the enable of ``u_pending_gate`` and to ``pending_count``. That path has the same shape as the one to the snapshot gate that missed by 0.272 ns. No layout run of the changed RTL shows that the queue now meets timing. Run r10 has neither a row in the runs table nor a record.
      - medium
      - Take the changed RTL through the clock-tree stage and report these endpoints and the data input of ``pending_pop``. Record run r10 and that run. If the gate enable still misses, a registered push is not enough. It would take the copy one edge late and change the outcome of a write at a frame's first group, so the copy must still be taken at the original edge.
-     - the next layout run
+     - run r11 (commit bebf7e1), clock-tree stage at slow with placement estimates: enable of ``u_pending_gate`` +0.20 ns, ``pending_pop`` +0.77 ns, ``pending_count`` +0.81 ns; runs r10 and r11 are in the runs table with records
    * - R19
      - The data select depends on a push and a pop never meeting, and on no push arriving with three copies waiting. A breach would pass silently, and the frame would use a leftover copy. The R15 assertion could not go into the testbench, because the design check rejects a testbench that reaches inside the design.
      - low

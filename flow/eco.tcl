@@ -139,6 +139,14 @@ if {[info exists removed]} {
 
 repair_design_helper
 repair_timing_helper -setup
+
+# Hold repair puts its cell on the driver's net, and the two new halves carry
+# no extracted parasitics, so it cannot see the load of a long wire. In run
+# r11 it placed a dlygate4sd3_1 midway along the 1,086 um pix_sof input net
+# for 0.04 ns of hold at fast, which took 1.28 ns at slow and left the clock
+# gates behind it 0.55 ns short of setup. Buffers drive such a wire in a
+# fraction of that time, so delay cells are kept out of this repair.
+set_dont_use [get_lib_cells sg13g2_dlygate*]
 repair_timing_helper -hold
 
 # ----------------------------------------------------------------------------
