@@ -30,6 +30,7 @@ CTS_INPUTS       = flow/clock_gates.tcl flow/cts_repair.tcl flow/clock_fix.tcl f
 GRT_INPUTS       = flow/route.mk
 ROUTE_INPUTS     =
 ECO_INPUTS       = flow/eco_extract.tcl flow/eco.tcl
+FINAL_INPUTS     = flow/eco_final.tcl flow/clock_fix.tcl flow/sram_inputs.tcl
 FINISH_INPUTS    =
 VIEWS_INPUTS     = flow/views.mk flow/views.tcl constraints/ewc_shift.sdc
 
@@ -43,14 +44,15 @@ CTS_HASH       := $(call chain_hash,$(DETAIL_HASH),$(CTS_INPUTS))
 GRT_HASH       := $(call chain_hash,$(CTS_HASH),$(GRT_INPUTS))
 ROUTE_HASH     := $(call chain_hash,$(GRT_HASH),$(ROUTE_INPUTS))
 ECO_HASH       := $(call chain_hash,$(ROUTE_HASH),$(ECO_INPUTS))
-FINISH_HASH    := $(call chain_hash,$(ECO_HASH),$(FINISH_INPUTS))
+FINAL_HASH     := $(call chain_hash,$(ECO_HASH),$(FINAL_INPUTS))
+FINISH_HASH    := $(call chain_hash,$(FINAL_HASH),$(FINISH_INPUTS))
 VIEWS_HASH     := $(call chain_hash,$(FINISH_HASH),$(VIEWS_INPUTS))
 
 STAMPS  = $(BUILD)/stamps
 RESULTS = $(BUILD)/results
 VIEWS   = $(BUILD)/views
 
-.PHONY: synth floorplan place detail-place cts grt route eco finish gds views signoff picture \
+.PHONY: synth floorplan place detail-place cts grt route eco eco-final finish gds views signoff picture \
         check-floorplan early clean
 
 # ----------------------------------------------------------------------------
@@ -118,12 +120,16 @@ $(STAMPS)/route-$(ROUTE_HASH): $(STAMPS)/grt-$(GRT_HASH)
 # which is then made here.
 eco: $(STAMPS)/eco-$(ECO_HASH)
 
+define eco_extraction
+	$(ORFS) run RUN_SCRIPT=flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_extract_$(2) ECO_INPUT=$(1) ECO_SPEF=5_4_$(2)
+	sed 's/^\*C_UNIT 1 PF$$/*C_UNIT 1.12 PF/' $(RESULTS)/5_4_$(2).spef > $(RESULTS)/5_4_$(2)_slow.spef
+	sed 's/^\*C_UNIT 1 PF$$/*C_UNIT 0.88 PF/' $(RESULTS)/5_4_$(2).spef > $(RESULTS)/5_4_$(2)_fast.spef
+	grep -q '^\*C_UNIT 1.12 PF$$' $(RESULTS)/5_4_$(2)_slow.spef
+	grep -q '^\*C_UNIT 0.88 PF$$' $(RESULTS)/5_4_$(2)_fast.spef
+endef
+
 define eco_round
-	$(ORFS) run RUN_SCRIPT=flow/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_extract_$(3) ECO_INPUT=$(1) ECO_SPEF=5_4_$(3)
-	sed 's/^\*C_UNIT 1 PF$$/*C_UNIT 1.12 PF/' $(RESULTS)/5_4_$(3).spef > $(RESULTS)/5_4_$(3)_slow.spef
-	sed 's/^\*C_UNIT 1 PF$$/*C_UNIT 0.88 PF/' $(RESULTS)/5_4_$(3).spef > $(RESULTS)/5_4_$(3)_fast.spef
-	grep -q '^\*C_UNIT 1.12 PF$$' $(RESULTS)/5_4_$(3)_slow.spef
-	grep -q '^\*C_UNIT 0.88 PF$$' $(RESULTS)/5_4_$(3)_fast.spef
+	$(call eco_extraction,$(1),$(3))
 	$(ORFS) run RUN_SCRIPT=flow/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$(3) ECO_INPUT=$(1) ECO_SPEF=5_4_$(3) ECO_OUTPUT=$(2)
 endef
 
@@ -132,12 +138,27 @@ $(STAMPS)/eco-$(ECO_HASH): $(STAMPS)/route-$(ROUTE_HASH)
 	test -f $(RESULTS)/5_3_routed.odb || cp $(RESULTS)/5_route.odb $(RESULTS)/5_3_routed.odb
 	$(call eco_round,5_3_routed.odb,5_4_eco_first.odb,first)
 	$(call eco_round,5_4_eco_first.odb,5_route.odb,second)
+	cp $(RESULTS)/5_route.odb $(RESULTS)/5_4_eco_repaired.odb
+	touch $@
+
+# Last targeted edits on the repaired layout against its extraction: SRAM
+# input pins driven from afar get a buffer at their pin edge, the delay cell
+# ahead of the rst_n synchronizer gets a longer master for shift-mode hold,
+# and setup is repaired by sizing (flow/eco_final.tcl). It reads the ECO
+# stage's result, whose copy an ECO stage from before this one did not make.
+eco-final: $(STAMPS)/final-$(FINAL_HASH)
+
+$(STAMPS)/final-$(FINAL_HASH): $(STAMPS)/eco-$(ECO_HASH)
+	rm -f $(STAMPS)/final-*
+	test -f $(RESULTS)/5_4_eco_repaired.odb || cp $(RESULTS)/5_route.odb $(RESULTS)/5_4_eco_repaired.odb
+	$(call eco_extraction,5_4_eco_repaired.odb,final)
+	$(ORFS) run RUN_SCRIPT=flow/eco_final.tcl RUN_LOG_NAME_STEM=5_4_eco_final ECO_INPUT=5_4_eco_repaired.odb ECO_SPEF=5_4_final ECO_OUTPUT=5_route.odb
 	touch $@
 
 # Final database, netlist and GDS streamed from it
 finish gds: $(STAMPS)/finish-$(FINISH_HASH)
 
-$(STAMPS)/finish-$(FINISH_HASH): $(STAMPS)/eco-$(ECO_HASH)
+$(STAMPS)/finish-$(FINISH_HASH): $(STAMPS)/final-$(FINAL_HASH)
 	rm -f $(STAMPS)/finish-*
 	$(ORFS) do-finish
 	$(ORFS) do-gds

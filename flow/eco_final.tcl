@@ -1,0 +1,184 @@
+# ============================================================================
+# eco_final.tcl: last targeted edits on the repaired, routed database
+# ============================================================================
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(ECO_INPUT) 5_route.sdc
+
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+set_dont_use [get_lib_cells sg13g2_dlygate*]
+
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+source $::env(CHANNEL_SDC)
+set_propagated_clock [all_clocks]
+set_max_transition 1.0 [current_design]
+
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(RESULTS_DIR)/$::env(ECO_SPEF)_$corner.spef
+}
+
+proc report_state {label} {
+  puts "ECO $label"
+  report_worst_slack -max -digits 3
+  report_worst_slack -min -digits 3
+  report_check_types -max_slew -max_capacitance -violators
+}
+
+report_state "repaired, extracted"
+
+# ----------------------------------------------------------------------------
+# State before the edits
+# ----------------------------------------------------------------------------
+
+proc inst_state {inst} {
+  return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  return [lsort $pins]
+}
+
+foreach inst [$block getInsts] {
+  set before([$inst getName]) [inst_state $inst]
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set connected([$net getName]) [net_pins $net]
+}
+
+remove_fillers
+
+# ----------------------------------------------------------------------------
+# SRAM input pins driven from afar
+# ----------------------------------------------------------------------------
+
+# The ECO rounds' hold and slew repair moved the drivers of some SRAM input
+# pins away from the pin edge (run r12: RB0 B_DIN[9] driven from 275 um, 0.928
+# ns against the macro's 0.595 ns). Such pins get a buffer at their pin edge
+# again, by the rule of the tree stage.
+source [file join [file dirname [info script]] clock_fix.tcl]
+source [file join [file dirname [info script]] sram_inputs.tcl]
+buffer_sram_inputs
+
+# ----------------------------------------------------------------------------
+# Shift-mode hold of rst_n
+# ----------------------------------------------------------------------------
+
+# The ECO rounds repair hold in the functional mode, where the reset inputs
+# are bounded by a maximum delay only. In shift mode rst_n is timed as a
+# synchronous input, and run r12 missed its hold at the first synchronizer
+# stage by 22 ps at fast behind a dlygate4sd1_1. The functional bound left
+# 2.03 ns at slow, so the delay cell takes the longest master.
+set reset_hold [$block findInst reset_hold_clk]
+if {$reset_hold eq "NULL"} {
+  foreach inst [$block getInsts] {
+    if {[string match reset_hold_clk* [$inst getName]]} {
+      set reset_hold $inst
+    }
+  }
+}
+if {$reset_hold eq "NULL"} {
+  error "ECO: no reset_hold_clk delay cell"
+}
+$reset_hold swapMaster [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
+utl::info FLW 953 "[$reset_hold getName] is now sg13g2_dlygate4sd3_1"
+
+# ----------------------------------------------------------------------------
+# Setup
+# ----------------------------------------------------------------------------
+
+repair_timing -setup -setup_margin 0.05 -sequence sizeup,swap -verbose
+global_connect
+
+# ----------------------------------------------------------------------------
+# Legalization of new and resized cells
+# ----------------------------------------------------------------------------
+
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists before($name)] && [lindex $before($name) 0] eq [[$inst getMaster] getName] \
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+# ----------------------------------------------------------------------------
+# Changed nets
+# ----------------------------------------------------------------------------
+
+set moved [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![info exists before($name)] || $before($name) ne [inst_state $inst]} {
+    dict set moved $name 1
+  }
+}
+
+set changed {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  set touched [expr {![info exists connected($name)] || $connected($name) ne [net_pins $net]}]
+  foreach iterm [$net getITerms] {
+    if {[dict exists $moved [[$iterm getInst] getName]]} {
+      set touched 1
+    }
+  }
+  if {$touched} {
+    lappend changed $net
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+utl::info FLW 952 "[dict size $moved] cells new, moved or resized; [llength $changed] nets to route again"
+
+source $::env(FASTROUTE_TCL)
+global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $::env(REPORTS_DIR)/5_4_final_congestion.rpt
+
+# ----------------------------------------------------------------------------
+# Detailed routing, antennas, fill
+# ----------------------------------------------------------------------------
+
+set route_args {}
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+lappend route_args -verbose 1 -output_drc $::env(REPORTS_DIR)/5_4_final_drc.rpt
+
+detailed_route {*}$route_args
+for {set round 0} {$round < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) && [check_antennas]} {incr round} {
+  repair_antennas
+  detailed_route {*}$route_args
+}
+check_antennas -report_file $::env(REPORTS_DIR)/5_4_final_antennas.log
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+if {![design_is_routed]} {
+  error "ECO: the design has unrouted nets"
+}
+
+orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
