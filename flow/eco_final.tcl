@@ -42,6 +42,9 @@ proc net_pins {net} {
   foreach iterm [$net getITerms] {
     lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
   return [lsort $pins]
 }
 
@@ -65,7 +68,7 @@ remove_fillers
 # again, by the rule of the tree stage.
 source [file join [file dirname [info script]] clock_fix.tcl]
 source [file join [file dirname [info script]] sram_inputs.tcl]
-buffer_sram_inputs
+buffer_sram_inputs sram_input_eco
 
 # ----------------------------------------------------------------------------
 # Shift-mode hold of rst_n
@@ -96,6 +99,7 @@ utl::info FLW 953 "[$reset_hold getName] is now sg13g2_dlygate4sd3_1"
 
 repair_timing -setup -setup_margin 0.05 -sequence sizeup,swap -verbose
 global_connect
+report_state "edited, before routing (new nets without parasitics)"
 
 # ----------------------------------------------------------------------------
 # Legalization of new and resized cells

@@ -11,10 +11,13 @@ set ::sram_pin_reach 40.0
 set ::sram_pin_cell  sg13g2_buf_4
 set ::sram_pin_clear 14.0
 
-proc ::buffer_sram_inputs {} {
+# The buffers are named PREFIX_N and their nets PREFIX_net_N; a later stage
+# passes a prefix of its own, since the tree stage's names stay in the design.
+proc ::buffer_sram_inputs {{prefix sram_input}} {
   set block [ord::get_db_block]
   set dbu   [$block getDbUnitsPerMicron]
   set added 0
+  set failed 0
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set box    [$inst getBBox]
@@ -51,11 +54,15 @@ proc ::buffer_sram_inputs {} {
       } else {
         set y [expr {[$box yMax] / double($dbu) + $::sram_pin_clear}]
       }
-      insert_buffer -net $net_name -load_pins $pins -buffer_cell $::sram_pin_cell \
-        -location [list $x $y] -buffer_name sram_input_$added -net_name sram_input_net_$added
+      if {[catch {insert_buffer -net $net_name -load_pins $pins -buffer_cell $::sram_pin_cell \
+                    -location [list $x $y] -buffer_name ${prefix}_$added -net_name ${prefix}_net_$added} message]} {
+        utl::warn FLW 946 "no buffer ahead of [llength $pins] pins of net $net_name: $message"
+        incr failed
+        continue
+      }
       incr added
     }
   }
-  utl::info FLW 945 "$added buffers ahead of SRAM input pins"
+  utl::info FLW 945 "$added buffers ahead of SRAM input pins, $failed nets left unbuffered"
   return $added
 }
