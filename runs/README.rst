@@ -31,6 +31,10 @@ r09    7244764                           clock tree  -0.196      -0.316       +0
 r09    7244764 (r07's route)             ECO trial   -0.149      -0.255       +0.016    0         n/a    n/a           ``r09_correlation_and_trials.rst``
 r10    3fcf6f2                           clock tree  -0.284      -24.98       +0.065    n/a       n/a    n/a           ``r10_clean_build_signoff.rst``
 r10    3fcf6f2                           sign-off    +0.123      0            +0.013    0         0      n/a           ``r10_clean_build_signoff.rst``
+r11    bb13b84                           clock tree  -0.292      -0.292       +0.100    n/a       n/a    n/a           ``r11_clean_build.rst``
+r11    bb13b84                           ECO         -0.487      n/a          +0.031    0         0      n/a           ``r11_clean_build.rst``
+r12    bb13b84 (r11's route)             ECO         -0.030      -0.030       +0.035    0         0      n/a           ``r12_eco_signoff.rst``
+r12    bb13b84 (r11's route)             sign-off    -0.002      n/a          -0.022    0         n/a    n/a           ``r12_eco_signoff.rst``
 =====  ================================  ==========  ==========  ===========  ========  ========  =====  ============  ==============================
 
 RTL freeze
