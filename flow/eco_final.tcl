@@ -64,11 +64,15 @@ remove_fillers
 
 # The ECO rounds' hold and slew repair moved the drivers of some SRAM input
 # pins away from the pin edge (run r12: RB0 B_DIN[9] driven from 275 um, 0.928
-# ns against the macro's 0.595 ns). Such pins get a buffer at their pin edge
-# again, by the rule of the tree stage.
+# ns against the macro's 0.595 ns at slow, and 0.476 ns at typical). Every
+# pin whose slew on the extraction exceeds ::sram_final_slew at slow or fast
+# gets a buffer at its pin edge, as at the tree stage. The limit leaves a
+# third of the slow limit as margin, and the typical slew, which the flow
+# does not load, runs below the slow one.
 source [file join [file dirname [info script]] clock_fix.tcl]
 source [file join [file dirname [info script]] sram_inputs.tcl]
-buffer_sram_inputs sram_input_eco
+set ::sram_final_slew 0.40
+buffer_sram_inputs sram_input_eco $::sram_final_slew
 
 # ----------------------------------------------------------------------------
 # Shift-mode hold of rst_n
@@ -79,18 +83,20 @@ buffer_sram_inputs sram_input_eco
 # synchronous input, and run r12 missed its hold at the first synchronizer
 # stage by 22 ps at fast behind a dlygate4sd1_1. The functional bound left
 # 2.03 ns at slow, so the delay cell takes the longest master.
-set reset_hold [$block findInst reset_hold_clk]
-if {$reset_hold eq "NULL"} {
-  foreach inst [$block getInsts] {
-    if {[string match reset_hold_clk* [$inst getName]]} {
-      set reset_hold $inst
-    }
+set reset_hold {}
+foreach inst [$block getInsts] {
+  if {[string match reset_hold_clk* [$inst getName]]} {
+    lappend reset_hold $inst
   }
 }
-if {$reset_hold eq "NULL"} {
-  error "ECO: no reset_hold_clk delay cell"
+if {[llength $reset_hold] != 1} {
+  error "ECO: [llength $reset_hold] reset_hold_clk delay cells, one expected"
 }
+# The cell is kept from repair (flow/cts_repair.tcl), and the database
+# refuses a new master for it (ODB-0368) until that is lifted.
+$reset_hold setDoNotTouch 0
 $reset_hold swapMaster [[ord::get_db] findMaster sg13g2_dlygate4sd3_1]
+$reset_hold setDoNotTouch 1
 utl::info FLW 953 "[$reset_hold getName] is now sg13g2_dlygate4sd3_1"
 
 # ----------------------------------------------------------------------------

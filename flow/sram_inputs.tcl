@@ -13,11 +13,19 @@ set ::sram_pin_clear 14.0
 
 # The buffers are named PREFIX_N and their nets PREFIX_net_N; a later stage
 # passes a prefix of its own, since the tree stage's names stay in the design.
-proc ::buffer_sram_inputs {{prefix sram_input}} {
+# With SLEW_LIMIT (ns), a pin is chosen by its worst slew in the loaded
+# corners instead of its driver's distance: the final ECO stage judges the
+# pins on their extraction.
+#
+# The timer's pin names keep their brackets unescaped. Until run r13 the
+# lookup escaped them, found none of the bus pins (STA-0363), and
+# insert_buffer then did nothing with a warning only (RSZ-3015): of 350
+# buffers counted at the tree, 16 were made. Each insertion is now checked on
+# the database, and one that did not take stops the stage.
+proc ::buffer_sram_inputs {{prefix sram_input} {slew_limit {}}} {
   set block [ord::get_db_block]
   set dbu   [$block getDbUnitsPerMicron]
   set added 0
-  set failed 0
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
     set box    [$inst getBBox]
@@ -33,9 +41,16 @@ proc ::buffer_sram_inputs {{prefix sram_input}} {
       if {$driver eq "NULL"} continue
       if {[string match *tie* [[[$driver getInst] getMaster] getName]]} continue
       set xy [::iterm_xy $iterm]
-      if {[::manhattan [::iterm_xy $driver] $xy] <= $::sram_pin_reach} continue
-      set pin [get_pins "[$inst getName]/[string map {\[ \\\[ \] \\\]} $pin_name]"]
-      dict lappend groups [$net getName] [list $pin $xy]
+      set pin [get_pins "[$inst getName]/$pin_name"]
+      if {[llength $pin] != 1} {
+        error "SRAM inputs: no timer pin for [$inst getName]/$pin_name"
+      }
+      if {$slew_limit eq ""} {
+        if {[::manhattan [::iterm_xy $driver] $xy] <= $::sram_pin_reach} continue
+      } else {
+        if {[get_property $pin slew_max] <= $slew_limit} continue
+      }
+      dict lappend groups [$net getName] [list $pin $xy $iterm]
     }
 
     dict for {net_name entries} $groups {
@@ -54,15 +69,15 @@ proc ::buffer_sram_inputs {{prefix sram_input}} {
       } else {
         set y [expr {[$box yMax] / double($dbu) + $::sram_pin_clear}]
       }
-      if {[catch {insert_buffer -net $net_name -load_pins $pins -buffer_cell $::sram_pin_cell \
-                    -location [list $x $y] -buffer_name ${prefix}_$added -net_name ${prefix}_net_$added} message]} {
-        utl::warn FLW 946 "no buffer ahead of [llength $pins] pins of net $net_name: $message"
-        incr failed
-        continue
+      insert_buffer -net $net_name -load_pins $pins -buffer_cell $::sram_pin_cell \
+        -location [list $x $y] -buffer_name ${prefix}_$added -net_name ${prefix}_net_$added
+      set iterm [lindex $entries 0 2]
+      if {[$iterm getNet] eq "NULL" || [[$iterm getNet] getName] eq $net_name} {
+        error "SRAM inputs: no buffer was inserted ahead of [llength $pins] pins of net $net_name"
       }
       incr added
     }
   }
-  utl::info FLW 945 "$added buffers ahead of SRAM input pins, $failed nets left unbuffered"
+  utl::info FLW 945 "$added buffers ahead of SRAM input pins"
   return $added
 }
