@@ -139,7 +139,8 @@ repair_design_helper
 
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
-repair_timing_helper
+repair_timing_helper -setup
+with_sram_inputs_free {repair_timing_helper -hold}
 
 # Setup repair can string dozens of rebuffer cells along one path and then
 # fail on it, so every such chain is removed and the path sized again.
@@ -168,7 +169,7 @@ if {[llength $chained] > 0} {
   remove_buffers {*}$chained
   estimate_parasitics -placement
   repair_timing_helper -setup -sequence "unbuffer,sizeup,swap,clone"
-  repair_timing_helper -hold
+  with_sram_inputs_free {repair_timing_helper -hold}
 }
 
 detailed_placement
