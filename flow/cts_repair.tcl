@@ -42,12 +42,15 @@ foreach {pattern name} {u_reset_sync.stage1_n*/D reset_hold_clk u_axi_reset_sync
   lappend reset_holds [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
 }
 
-# The SRAM input buffers are kept too: in run r10 the setup repair's
-# unbuffering removed 321 of 337, and two address pins then missed their slew
-# limit. Supplies first, since global_connect skips kept cells (run r10 left
-# the delay cells' supply pins on no net).
+# Supplies first, since global_connect skips kept cells (run r10 left the
+# delay cells' supply pins on no net). The SRAM input buffers are not kept:
+# hold repair cannot buffer a net whose loads are all kept, and stopped on
+# one at the tree (run r14, RSZ-3009) and at global route (run r15,
+# RSZ-3006). Run r10's loss of 321 of 337 buffers, which had been read as
+# removal by the setup repair, was a lookup that never made them (run r13).
+# The final ECO stage buffers any SRAM pin whose extracted slew is high.
 global_connect
-set_dont_touch [concat $reset_holds [get_cells -quiet sram_input_*]]
+set_dont_touch $reset_holds
 
 detailed_placement
 estimate_parasitics -placement
@@ -139,8 +142,7 @@ repair_design_helper
 
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
-repair_timing_helper -setup
-with_sram_inputs_free {repair_timing_helper -hold}
+repair_timing_helper
 
 # Setup repair can string dozens of rebuffer cells along one path and then
 # fail on it, so every such chain is removed and the path sized again.
@@ -169,7 +171,7 @@ if {[llength $chained] > 0} {
   remove_buffers {*}$chained
   estimate_parasitics -placement
   repair_timing_helper -setup -sequence "unbuffer,sizeup,swap,clone"
-  with_sram_inputs_free {repair_timing_helper -hold}
+  repair_timing_helper -hold
 }
 
 detailed_placement

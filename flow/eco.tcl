@@ -147,8 +147,7 @@ repair_timing_helper -setup
 # gates behind it 0.55 ns short of setup. Buffers drive such a wire in a
 # fraction of that time, so delay cells are kept out of this repair.
 set_dont_use [get_lib_cells sg13g2_dlygate*]
-source [file join [file dirname [info script]] sram_inputs.tcl]
-with_sram_inputs_free {repair_timing_helper -hold}
+repair_timing_helper -hold
 
 # ----------------------------------------------------------------------------
 # Legalization of new and resized cells

@@ -82,21 +82,3 @@ proc ::buffer_sram_inputs {{prefix sram_input} {slew_limit {}}} {
   return $added
 }
 
-# The SRAM input buffers are kept from repair (flow/cts_repair.tcl), but hold
-# repair cannot buffer a net whose loads are all kept: in run r14 it stopped
-# on the first one (RSZ-3009, "insertBufferBeforeLoads: no loads specified").
-# Hold repair only inserts cells, so the buffers are free while it runs.
-proc ::with_sram_inputs_free {script} {
-  set kept {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match sram_input* [$inst getName]] && [$inst isDoNotTouch]} {
-      $inst setDoNotTouch 0
-      lappend kept $inst
-    }
-  }
-  set code [catch {uplevel 1 $script} result options]
-  foreach inst $kept {
-    $inst setDoNotTouch 1
-  }
-  return -options $options $result
-}
