@@ -132,6 +132,11 @@ two, each with one cause:
   with commit 33eb909, left them at 0.65 ns. Commit e2f3dc7 keeps the
   buffers from repair.
 
+  Correction (run r13): the 321 buffers were never made. The lookup of the
+  SRAM pins escaped their brackets and found no bus pin, and
+  ``insert_buffer`` did nothing with a warning (RSZ-3015); the 16 buffers
+  found are those of pins without a bus index. Fixed in ba9411b.
+
 The figures of the run are given in the following table.
 
 ==============================  ============================================

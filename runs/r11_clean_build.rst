@@ -64,8 +64,15 @@ lines of the tree stage read as follows (slow, placement estimates):
    [INFO FLW-0945] 350 buffers ahead of SRAM input pins
    [INFO FLW-0931] 18 balance buffers: mean arrival of axi_clk 3.220 ns at slow and 1.366 ns at fast
 
-All 350 SRAM input buffers stayed through the tree's repair, against 16 of
-337 in run r10. The SRAM clock arrivals after routing are given in the record
+The line counts 350 SRAM input buffers, but only 16 were made: the lookup
+of the SRAM pins escaped their brackets, found none of the bus pins
+(STA-0363), and ``insert_buffer`` then did nothing, with a warning only
+(RSZ-3015, 334 times in the tree stage's log). This was found in run r13 and
+is fixed in ba9411b. The lookup has been the same since the buffers were
+introduced, so run r10's count of 337, of which 16 were found after the
+tree, has the same cause: the other 321 were never made, and were not
+removed by the setup repair as the record of run r10 and the comment in
+``flow/cts_repair.tcl`` say. The SRAM clock arrivals after routing are given in the record
 of run r12, which shares this run's layout up to routing.
 
 At the tree, setup with placement estimates missed on one endpoint, the
