@@ -1,10 +1,10 @@
 ..
    ============================================================================
-   r13_clean_build_final_stage.rst: make signoff of commit 15ef770, and r14
+   r13_clean_build_final_stage.rst: runs r13 to r15, the final ECO stage
    ============================================================================
 
 ##################################################################
-r13: make signoff of commit 15ef770 from a clean clone, and r14
+r13 to r15: clean builds up to the final ECO stage
 ##################################################################
 
 Commit 15ef770 adds the final ECO stage (``flow/eco_final.tcl``) to the flow
@@ -91,10 +91,59 @@ threads) were run by hand on this run's repaired database, beside run r14
 and then run r15. The final stage took 11 min 20 s and routed its 44 nets
 to 0 violations.
 
-SIGNOFF_PREVIEW_RESULTS
+The final stage added 21 buffers ahead of SRAM input pins and gave the
+``rst_n`` delay cell its longer master. Its setup repair swapped the pins of
+two gates, after which its own figures, with the new nets unextracted, read
++0.088 ns of setup and +0.031 ns of hold. Sign-off read the following
+(15:15 to 15:52 UTC).
 
-4 Run r14
-=========
+::
+
+   FAIL  slack        41 of 42 items passed, 191 s
+           fail setup/func/slow_1p08V_125C: -0.005575 ns (at least 0), u_pairing.stage1_edge[0]$_DFF_P_/Q to u_pairing.u_distance.stage2_offset_term[30]$_DFF_P_/D; 1 of 11069 endpoints miss, by 0.005575 ns in all
+   FAIL  lvs          10 of 11 items passed, 736 s
+           fail shorts: 1 shorts: _04475_ [_44431_/Y (1035.84, 727.65)] with _20892_ [_61955_/Y (1062.00, 746.55)]
+   PASS  drc          3 of 3 items passed, 2244 s
+   SIGNOFF FAIL ewc (not signed off): 26 passed; failed: lvs, slack, record; not applicable: lock, frozen, rebuilt, levels, faults
+
+The record failed only because the run was made without ``--record`` on a
+record of run r10's figures. Against run r12, the final stage mended the
+SRAM input slews and the shift-mode hold, as given in the following table.
+
+==========================================  ==================  ==================
+Figure (sign-off)                           Run r12             This run
+==========================================  ==================  ==================
+Setup, func, slow                           -0.0018 ns          -0.0056 ns
+Hold, func, fast                            not read            +0.073 ns
+Hold, shift, fast                           -0.0223 ns          +0.0078 ns
+SRAM input slew, worst at slow              0.928 ns            under 0.595 ns
+DRC, kit decks                              not reached         0 markers
+LVS                                         not reached         1 short
+==========================================  ==================  ==================
+
+The path that misses setup is the one that run r12 missed: an ``xnor2_1``
+with 48 fF of wire ahead of four repeaters (1.22 ns of wire buffers). The
+pin swaps of the final stage did not gain on the routed wires what the
+stage's own figures promised. The two shorted nets were not touched by any
+ECO stage: their wires and the gate that both reach (``_63444_``, a
+``nor3_1`` whose pins B and C take one net each, 0.41 um apart) are the same
+in the routed database before the ECO stage.
+
+The nets do not touch in the GDS. Their Via1 cuts on pins B and C stand
+0.22 um apart (1063.62 to 1063.81 and 1064.03 to 1064.22 um, at y 731.2 um),
+which is the minimum Via1 spacing, and a trace of Metal1 to Metal5 in KLayout
+keeps the nets apart, as the kit's DRC deck does. The join is made when the
+LVS extraction reads the GDS: the kit's magic import rule for Via1 (layer
+``m2c``: grow 5, grow 105, shrink 105, shrink 95, grow 95 nm) closes every
+gap of up to 0.21 um, so two cuts of different nets at the minimum spacing
+become one contact, and the extracted netlist merges the gate's pins B and
+C. The router had moved both vias 35 nm off their pin access points, towards
+each other. Rerouting the two nets would most likely give the same
+geometry, since pin access is deterministic and the spacing is legal; moving
+one via onto its access point (0.255 um apart) would remove the join.
+
+4 Runs r14 and r15
+==================
 
 Commit ba9411b was cloned into an empty folder and ``make signoff
 NUM_CORES=8 SIGNOFF_ARGS=--record`` started at 15:00:29. With the lookup
@@ -109,6 +158,18 @@ then stopped:
 
 The net's only load was an SRAM input buffer, which the tree stage keeps from
 repair, and hold repair does not buffer a net whose loads are all kept.
-Commit 5d3388f frees the SRAM input buffers while hold repair runs, at the
-tree and in the ECO rounds; hold repair only inserts cells, so the buffers
-cannot be removed meanwhile. Run r15 builds that commit.
+Commit 5d3388f freed the SRAM input buffers while the tree stage's and the
+ECO rounds' hold repair ran. Run r15, a clean build of that commit started
+at 15:14:05, passed the tree (setup -0.292 ns, hold +0.099 ns) and stopped
+in the global route stage's repair, whose hold repair is the flow's own:
+
+::
+
+   [WARNING ODB-1211] InsertBufferBeforeLoads: Load pin 'sram_input_22719451/A' is dont_touch. Cannot insert a buffer.
+   [ERROR RSZ-3006] Failed to insert buffer before loads for net net15908
+
+The SRAM input buffers had been kept from repair because run r10 had been
+read as losing 321 of them to the setup repair; section 2 shows that they
+were never made. Commit df65f18 therefore no longer keeps them, and the final
+ECO stage buffers any SRAM pin whose extracted slew is high. Run r16 builds
+that commit.
