@@ -138,7 +138,16 @@ if {[info exists removed]} {
 }
 
 repair_design_helper
-repair_timing_helper -setup
+
+# With setup met, the repair's margin is not worth its moves: in run r16 the
+# second round's setup repair, at +0.058 ns, crashed in its first move
+# (signal 11 in GlobalRouter::addDirtyNet from dbITerm::disconnect).
+set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+if {$setup_slack < 0} {
+  repair_timing_helper -setup
+} else {
+  utl::info FLW 954 [format "setup met at %+.3f ns, no setup repair" $setup_slack]
+}
 
 # Hold repair puts its cell on the driver's net, and the two new halves carry
 # no extracted parasitics, so it cannot see the load of a long wire. In run

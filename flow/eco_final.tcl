@@ -103,7 +103,12 @@ utl::info FLW 953 "[$reset_hold getName] is now sg13g2_dlygate4sd3_1"
 # Setup
 # ----------------------------------------------------------------------------
 
-repair_timing -setup -setup_margin 0.05 -sequence sizeup,swap -verbose
+# Sizing only: in run r13 two pin swaps read +0.09 ns here and gained
+# nothing on the routed wires.
+set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+if {$setup_slack < 0.05} {
+  repair_timing -setup -setup_margin 0.05 -sequence sizeup -verbose
+}
 global_connect
 report_state "edited, before routing (new nets without parasitics)"
 
