@@ -103,12 +103,10 @@ utl::info FLW 953 "[$reset_hold getName] is now sg13g2_dlygate4sd3_1"
 # Setup
 # ----------------------------------------------------------------------------
 
-# Sizing only: in run r13 two pin swaps read +0.09 ns here and gained
-# nothing on the routed wires.
-set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
-if {$setup_slack < 0.05} {
-  repair_timing -setup -setup_margin 0.05 -sequence sizeup -verbose
-}
+# No setup repair here. In run r16 its first resize crashed (signal 11 in
+# GlobalRouter::addDirtyNet from dbInst::swapMaster), as the second ECO
+# round's setup repair had, and in run r13 two pin swaps read +0.09 ns here
+# and gained nothing on the routed wires.
 global_connect
 report_state "edited, before routing (new nets without parasitics)"
 
