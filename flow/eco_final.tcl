@@ -58,6 +58,12 @@ foreach net [$block getNets] {
 
 remove_fillers
 
+# The global router tracks the nets that the edits touch. Without its
+# incremental state, the first resize crashed in run r16 (signal 11 in
+# GlobalRouter::addDirtyNet from dbInst::swapMaster).
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+
 # ----------------------------------------------------------------------------
 # SRAM input pins driven from afar
 # ----------------------------------------------------------------------------
@@ -103,10 +109,12 @@ utl::info FLW 953 "[$reset_hold getName] is now sg13g2_dlygate4sd3_1"
 # Setup
 # ----------------------------------------------------------------------------
 
-# No setup repair here. In run r16 its first resize crashed (signal 11 in
-# GlobalRouter::addDirtyNet from dbInst::swapMaster), as the second ECO
-# round's setup repair had, and in run r13 two pin swaps read +0.09 ns here
-# and gained nothing on the routed wires.
+# Sizing only: in run r13 two pin swaps read +0.09 ns here and gained
+# nothing on the routed wires.
+set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+if {$setup_slack < 0.05} {
+  repair_timing -setup -setup_margin 0.05 -sequence sizeup -verbose
+}
 global_connect
 report_state "edited, before routing (new nets without parasitics)"
 
@@ -164,8 +172,7 @@ foreach net [$block getNets] {
 }
 utl::info FLW 952 "[dict size $moved] cells new, moved or resized; [llength $changed] nets to route again"
 
-source $::env(FASTROUTE_TCL)
-global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $::env(REPORTS_DIR)/5_4_final_congestion.rpt
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/5_4_final_congestion.rpt
 
 # ----------------------------------------------------------------------------
 # Detailed routing, antennas, fill
