@@ -307,7 +307,7 @@ The findings are listed in the following table. None blocks the change.
      - The mutant "``pending_pop`` never reset" is equivalent. ``settings_advance`` stays low for the whole of a reset of ``clk``, and that reset lasts at least three edges, so the register clears at the first of them. All runs pass with the mutant, including the forced reset with three copies waiting.
      - low
      - Keep the reset. If the mutant check draws this mutant, list it in the testbench's table of mutants that no port can catch, with this reason.
-     - none possible
+     - none possible; the mutant check of run r17 (RTL bb13b84) drew 32 mutants of all kinds and 20 control mutants, and this one was not among them (the one survivor is the ``write_pending`` reset of ``ewc_gradient_rows``, listed in the testbench's table)
    * - R21
      - The comment in ``ewc_control`` places the pop at "column 3 of a first row". The comment in ``ewc_front`` says that the strobe moves the copy into the snapshot.
      - low

@@ -35,6 +35,12 @@ r11    bb13b84                           clock tree  -0.292      -0.292       +0
 r11    bb13b84                           ECO         -0.487      n/a          +0.031    0         0      n/a           ``r11_clean_build.rst``
 r12    bb13b84 (r11's route)             ECO         -0.030      -0.030       +0.035    0         0      n/a           ``r12_eco_signoff.rst``
 r12    bb13b84 (r11's route)             sign-off    -0.002      n/a          -0.022    0         n/a    n/a           ``r12_eco_signoff.rst``
+r13    bb13b84                           ECO         -0.030      -0.030       +0.035    0         0      n/a           ``r13_clean_build_final_stage.rst``
+r13    bb13b84 (final stage by hand)     sign-off    -0.006      n/a          +0.008    0         0      n/a           ``r13_clean_build_final_stage.rst``
+r16    bb13b84                           clock tree  -0.292      n/a          +0.099    n/a       n/a    n/a           ``r16_r17_signoff.rst``
+r16    bb13b84                           ECO         +0.058      n/a          +0.091    0         0      n/a           ``r16_r17_signoff.rst``
+r16    bb13b84                           sign-off    -0.071      n/a          met       0         n/a    n/a           ``r16_r17_signoff.rst``
+r17    bb13b84 (r16's build)             sign-off    +0.058      0            +0.010    0         0      n/a           ``r16_r17_signoff.rst``
 =====  ================================  ==========  ==========  ===========  ========  ========  =====  ============  ==============================
 
 RTL freeze
@@ -46,11 +52,11 @@ reason from a report, a review or a failing test, named in its commit. Three
 have followed: the settings queue of commit 3fcf6f2 (the failing bench run
 ``short``), on which run r10 is made; its registered pop in 8560d06 (run
 r10's tree-stage timing); and its assertions in bb13b84 (review finding
-R19). The last two have not been through a build.
+R19). The last two are the RTL of runs r11 to r17.
 
 Record of figures
 =================
 
 ``runs/signoff.csv`` is written by ``signoff run --record`` (``make signoff
-SIGNOFF_ARGS=--record``); the committed file holds the 21 figures of run r10,
+SIGNOFF_ARGS=--record``); the committed file holds the 21 figures of run r17,
 against which later runs are compared.

@@ -6,86 +6,93 @@ finds every edge to 1/64 pixel, measures feature widths and gaps along the row a
 measurements outside the programmed limits. It is hardened flat as one IHP SG13G2 macro (`ewc`) at 142 MHz, with
 about 31,000 logic cells, three profile engines and eight two-port SRAMs.
 
-**The design is not signed off.** Run r10, `make signoff` of commit 0d65115 from a clean clone, meets setup and hold
-in both modes at every corner, clock slew, routing, LVS and DRC (0 markers), and ends SIGNOFF FAIL on two delay cells whose
-supply pins were left on no net (grid and IR checks) and on two SRAM address pins at 0.649 ns of slew against
-0.595 ns. Its target stopped in the second ECO round, and the first round's database was finished and signed off by
-hand in the same clone (record `runs/r10_clean_build_signoff.rst`). Four more checks failed only on rows of
-`signoff/pending` from run r08 that no longer matched a miss (setup, clock slew, routing, DRC), which are removed.
-Each real miss stands in `signoff/pending` with its figure and cause; the fixes (ae8bb4f for the supplies, e2f3dc7 for
-the SRAM input buffers, 33eb909 for the ECO stop) are committed and have not been through a build.
+**Signed off.** Run r17 ends SIGNOFF PASS (28 checks passed; lock, frozen, rebuilt, levels, faults and record not
+applicable). It is `make signoff SIGNOFF_ARGS=--record` of commit b141fe4, made in the
+build folder of run r16: a clean clone of df65f18 built from an empty `build/` in one piece through the first ECO round,
+whose second round and final stage crashed in the resizer and were completed with the fixes of 5732d2d and b141fe4
+(record `runs/r16_r17_signoff.rst`). The inputs of every stage up to routing are the same in df65f18 and b141fe4, so
+`make` took those stages from run r16 by their content. The ECO stage's first round ran with the ECO script of
+df65f18, its second round by hand with that of b141fe4, and the final stage at 6 threads instead of 8. The target has
+therefore not run in one piece of one commit from an empty folder.
 
 **RTL.** RTL freeze was declared at commit 7244764. The settings queue of commit 3fcf6f2 (frames of one to three
-rows, each with its own settings) is the RTL of run r10. Commit 8560d06 takes the queue's pop from a register, and bb13b84 adds assertions; both came after
-run r10 and are reviewed (`doc/design_review.rst`, sections 2 and 3) but not built.
+rows, each with its own settings), its registered pop (8560d06) and its assertions (bb13b84) are reviewed
+(`doc/design_review.rst`, sections 2 and 3); bb13b84 is the RTL of runs r11 to r17.
 
 ![Layout](doc/layout.png)
 
-The final layout of run r10 (2,090 x 1,314 um): the SRAMs are highlighted (row buffers RB0 to RB2 on the west edge,
+The final layout of run r17 (2,090 x 1,314 um): the SRAMs are highlighted (row buffers RB0 to RB2 on the west edge,
 gradient rows GM0, GM1 and GD on the north and south edges, the open-edge table OE0 and OE1 on the east edge), the
 standard cells are grey, and of the routing only the clock tree is drawn, since the signal wires cover the whole core at
 this size. Made by `make picture` (`flow/picture.tcl`).
 
 ## Targets and results
 
-Each figure names the run that made it (records in `runs/`). Run r10 is commit 0d65115 (RTL of commit 3fcf6f2);
-run r08 is the earlier layout of RTL 7244764 after the ECO stage, given for comparison.
+Each figure names the run that made it (records in `runs/`). Run r17 is commit b141fe4 (RTL of commit bb13b84), in
+the build of run r16; run r10 (commit 0d65115, RTL 3fcf6f2) is the earlier sign-off, given for comparison.
 
-| Target | Specification | r10 | r08 |
+| Target | Specification | r17 | r10 |
 |---|---|---|---|
-| Main clock, setup | 7.04 ns at slow (1.08 V, 125 C), 5% OCV, 210 ps uncertainty | met, +0.123 ns (RB0 read data into `capture_stored`) | -0.541 ns, 5 endpoints |
-| Hold | met at every corner and mode, 50 ps uncertainty | met: +0.072 ns func at fast, +0.013 ns shift at fast (`rst_n` into its synchronizer) | met |
-| Port budgets | 3.2 / 3.5 / 3.8 / 5.6 ns, resets 7.04 ns | met | met |
-| AXI4-Lite clock | 14.08 ns, synchronous to `clk` | `axi_clk` 44 ps before `clk` at slow, 94 ps before at fast (own check passes) | `axi_clk` 47 ps after `clk` at slow, 70 ps before at fast |
-| Clock slew | at most 150 ps at typical | 68 ps at worst | 384 ps, 154 pins |
-| Electrical limits | the kit's slew and capacitance | 2 SRAM address pins (RB0, RB2 `A_ADDR[6]`) at 0.649 ns against 0.595 ns | 2 SRAM enable pins at 0.606 ns |
-| Routing, antennas | clean | clean | 9,771 minimum-area markers (patches lost) |
-| DRC, LVS | clean (kit decks, no waiver) | DRC 0 markers (density not checked by the command); LVS 11 of 11 | DRC 43,449 markers; LVS 11 of 11 |
-| Power grid, IR drop | every cell on its supplies; under 3% per rail | fail: `reset_hold_clk`, `reset_hold_axi` supply pins on no net, so the IR check could not run | 0.22% on VDD |
-| Equivalence, RTL check, gate simulation, crossings | pass | pass (gate simulation 22 of 22) | pass |
-| Power | reported | 122.2 mW on the workload run at typical (clock 43.7 mW, SRAMs 37.0 mW) | 124.3 mW |
+| Main clock, setup | 7.04 ns at slow (1.08 V, 125 C), 5% OCV, 210 ps uncertainty | met, +0.058 ns (`u_pairing.stage1_edge[0]` into `u_distance.stage2_offset_term[29]`) | met, +0.123 ns |
+| Hold | met at every corner and mode, 50 ps uncertainty | met: +0.093 ns func at fast, +0.010 ns shift at fast (`axi_rst_n` into its synchronizer) | met, +0.013 ns shift at fast |
+| Port budgets | 3.2 / 3.5 / 3.8 / 5.6 ns, resets 7.04 ns | met; port register skew at most 0.383 ns against 0.5 ns | met |
+| AXI4-Lite clock | 14.08 ns, synchronous to `clk` | mean arrival 2.707 ns against 2.721 ns for `clk` at slow, 1.139 against 1.203 ns at fast | 44 and 94 ps before `clk` |
+| Clock slew | at most 150 ps at typical | 61 ps at worst | 68 ps |
+| Electrical limits | the kit's slew, capacitance and fanout | met; worst SRAM input slew 0.367 ns at slow (OE1 `B_DIN[9]`) against 0.595 ns | 2 SRAM address pins at 0.649 ns |
+| Routing, antennas | clean | clean, 0 router violations | clean |
+| DRC, LVS | clean (kit decks, no waiver) | DRC 0 markers on 862 rules; LVS 142,541 instances and 50,192 nets, 0 opens, 0 shorts | DRC 0; LVS passed |
+| Power grid, IR drop | every cell on its supplies; under 3% per rail | met; 0.206% on VDD, 0.176% on VSS | grid failed on two delay cells |
+| Equivalence, RTL check, gate simulation, crossings | pass | pass (gate simulation 22 of 22, 5,276 of 5,276 registers proved) | pass |
+| Power | reported | 123.8 mW on the workload run at typical (clock 44.9 mW, SRAMs 37.0 mW) | 122.2 mW |
 | Throughput, latency | 4 pixels per clock; at most 534 cycles | 4.000 pixels per clock; 531 cycles | the same |
-| Bench, coverage, mutants | every run bit-exact; 90% lines and branches; 26/30 and 14/20 mutants | pass, 11 runs (15 items); coverage and mutants pass, survivor 95 listed in `tb/README.rst` | pass, 10 runs |
-| Outline | die at most 2,745,200 um2 (the locked goal) | die 2,089.79 x 1,313.62 um, core 2,069.28 x 1,288.98 um, set by coordinates | the same outline |
-| Flow against sign-off | within about 25 ps | ECO extraction +0.123 / +0.072 ns against sign-off's +0.123 / +0.072 ns | -0.952 against -0.541 ns |
+| Bench, coverage, mutants | every run bit-exact; 90% lines and branches; mutants 85% and 70% | 15 bench items pass; lines 100%, branches 99.4%; mutants 30 of 30 and 19 of 20 (survivor listed in `tb/README.rst`) | pass |
+| Outline | die at most 2,745,200 um2 (the locked goal) | die 2,089.79 x 1,313.62 um (2,745,190 um2), core 2,069.28 x 1,288.98 um, utilization 59.8% | the same outline |
+| Flow against sign-off | within about 25 ps | final stage +0.058 ns before routing against sign-off's +0.058 ns | +0.123 against +0.123 ns |
 
 ## Status
 
-Closed:
+Closed (run r17):
 
-- Setup and hold in both modes at every corner, port budgets, clock slew at typical, routing and antennas, LVS,
-  equivalence, gate simulation, crossings (run r10).
-- Correlation: the ECO stage extracts in a session of its own as sign-off does and reads the same figures; the
-  placement and global-route estimates are scaled to the extraction (`flow/parasitics.tcl`, record r09).
-- The ECO stage routes only the nets that it changes (459 nets in run r10's first round, 28 min 39 s).
+- Sign-off passes in both modes at every corner, with DRC, LVS, antennas, grid and IR drop, equivalence and gate
+  simulation.
+- SRAM input slew: the lookup that made the buffers ahead of SRAM input pins found no bus pin until ba9411b, so only 16
+  of 350 were ever made (runs r10 to r13). All 350 are made at the tree, and the final ECO stage buffers any pin whose
+  extracted slew exceeds 0.40 ns.
+- The shift-mode hold of `rst_n` (run r12, -0.022 ns): the delay cell ahead of its synchronizer takes the longest
+  master in the final stage.
+- The ECO stage routes only the nets that it changes (623 and 48 nets in run r16's two rounds).
 - Frames of one to three rows are specified and tested (bench run `short`), and the RTL gives the specified outcome.
-- The outline is set by coordinates and held by the floorplan check; `make checks` runs every check and reports each;
-  the clock check reads each corner's extraction of the final layout in a session of its own.
+- The outline is set by coordinates and held by the floorplan check; `make checks` runs every check and reports each.
+- Review finding R20: the mutant was not drawn in run r17 (`doc/design_review.rst`).
 
-Open (each sign-off item with its figure in `signoff/pending`):
+Open:
 
-- Two delay cells ahead of the reset synchronizers have their supply pins on no net (grid fails, IR cannot run):
-  `global_connect` skips cells marked dont_touch. Fixed in ae8bb4f, not built.
-- Two SRAM address pins at 0.649 ns of slew: the setup repair at the tree removed 321 of the 337 buffers that the
-  flow had put ahead of SRAM input pins, and a second ECO round, rerun on r10's database, left the pins at 0.65 ns.
-  The buffers are kept from repair in e2f3dc7, not built.
-- The second ECO round stopped on EST-0104 in run r10; fixed in 33eb909, with which the round ran to 0 routing and
-  antenna violations on r10's database (setup +0.073 ns, hold +0.099 ns, extracted), not built in one piece.
-- The own clock check: the clock pins of five SRAMs arrive after their capture registers' mean, up to 284 ps at slow
-  (OE1); `axi_clk` is balanced to `clk` (-44 ps at slow, -94 ps at fast).
-- The `make signoff` target did not run in one piece (record r10), and release 1.0 has not been made.
-- The Liberty views are optimistic against flat timing (`doc/integration.rst`, from run r08), so they are for
-  planning only; the integration notes were not regenerated from run r10.
-- Review finding R20 (a mutant that no port can see, if drawn). For R18, a trial of 8560d06 to global route left no
-  miss in the queue (record r10); it has not been routed.
+- The `make signoff` target has not run in one piece of one commit from an empty folder: run r16 crashed twice in the
+  resizer after the first ECO round, and run r17 completed it in the same folder (see above).
+- The resizer crashes (signal 11 in `GlobalRouter::addDirtyNet`) when it edits a routed database outside an
+  incremental global route. The final stage now runs inside one; the ECO rounds instead skip setup repair once setup is
+  met, and their hold repair ran without a crash in runs r13 and r16.
+- Correlation before routing is not within 25 ps. On run r10's final layout the placement estimate read -0.199 ns
+  where sign-off read +0.123 ns, with errors of up to 0.59 ns at single endpoints: nets that detour round the SRAMs
+  read short, and long straight nets read about twice the resistance of the extraction. A scale of 0.6 on the
+  placement wire resistance would have read -0.060 ns there; it is not in the flow. On routed layouts the ECO stage's
+  own extraction agrees with sign-off, except at input ports: in run r16 the final stage read -0.006 ns where sign-off
+  read -0.071 ns at `edge_ready` into `u_edge_buffer.u_head_gate`.
+- The LVS extraction merges two via cuts of different nets at exactly the minimum spacing (the kit's magic import rule
+  for Via1 to Via4 closes gaps up to 0.22 um): run r13 had one such short, and the router, which keeps the kit's
+  spacing, can draw another. Run r17 has none.
+- Antenna repair reruns the router's first passes each round, and one net took four rounds in run r16's route stage
+  (50 min in all).
+- The Liberty views are optimistic against flat timing, so they are for planning only (`doc/integration.rst`).
 
-The figures in this file come from run r10 on commit 0d65115 unless a row names run r08; the documents and scripts
+The figures in this file come from run r17 on commit b141fe4 unless a row names run r10; the documents and scripts
 are those of the commit that holds this README.
 
 ## Release
 
-No release has been made. Release 1.0 is to come from a clean rebuild of one commit that carries the fixes above,
-with `make signoff`, `make views` and `signoff run signoff/ewc.toml --release`.
+Release 1.0 is made from the build of run r17 with `make views` and `signoff run signoff/ewc.toml --release`, in a
+clone of the commit that carries run r17's record of figures; the tag `v1.0` marks that commit. The release run and
+its verdict are recorded in `runs/r18_release.rst`.
 
 ## Building and testing
 
