@@ -14,8 +14,8 @@ The channel is delivered as one hard macro, ``ewc``, in IHP SG13G2. It is
 hardened flat with eight SRAM macros of the kit inside. ``make views`` writes
 the views in the following table under ``build/ewc/views/`` from the final
 database (``flow/views.mk``, ``flow/views.tcl``). Every figure in this
-document comes from run r08 (RTL of commit 7244764, flow of commit 63e9ce7
-through the ECO stage), which is not signed off, as the README states.
+document comes from run r17 (commit b141fe4, RTL of commit bb13b84), which
+is signed off, unless it names run r08.
 
 .. list-table::
    :header-rows: 1
@@ -47,7 +47,7 @@ through the ECO stage), which is not signed off, as the README states.
      - standalone constraints of each mode at each corner (section 6)
 
 The corners are slow (1.08 V, 125 C), typical (1.2 V, 25 C) and fast
-(1.32 V, -40 C). The netlist keeps the 173 antenna diodes, because the
+(1.32 V, -40 C). The netlist keeps the 171 antenna diodes, because the
 parasitics name their pins. The parasitics are those of sign-off: the same
 extraction rules, the kit's cut resistances and the same capacitance scaling,
 written as scaled values so that any SPEF reader takes them.
@@ -106,7 +106,7 @@ the range of pin centers along the side, from the south-west corner.
      - Metal3
      - 36
      - 596.82
-     - 716.10
+     - 626.22
      - pix_data[*] (32), pix_eol, pix_ready, pix_sof, pix_valid
 
 Every signal pin is 0.2 um wide and reaches 0.72 um into the outline. The
@@ -130,10 +130,10 @@ given in the following table together with the share of the 3% limit that is
 left to the chip's grid, since the two drops add.
 
 ========  ====================  ==========  =============================
-Rail      Block drop (r08)      Limit       Left to the chip's grid
+Rail      Block drop (r17)      Limit       Left to the chip's grid
 ========  ====================  ==========  =============================
-``VDD``   0.222% (2.66 mV)      3%          2.778% (33.3 mV at 1.2 V)
-``VSS``   0.188% (2.26 mV)      3%          2.812% (33.7 mV at 1.2 V)
+``VDD``   0.206% (2.47 mV)      3%          2.794% (33.5 mV at 1.2 V)
+``VSS``   0.176% (2.11 mV)      3%          2.824% (33.9 mV at 1.2 V)
 ========  ====================  ==========  =============================
 
 4 Clocks and resets
@@ -151,8 +151,8 @@ clock pins are given in the following table, made by
 ``scripts/view_check_timing.tcl``. The means are over the registers of each
 clock, SRAMs aside, from the block's pin with no driver, which is how the
 Liberty views see the pins. With the ``sg13g2_buf_4`` drivers, sign-off
-measured means of 2.708 ns (``clk``) and 2.755 ns (``axi_clk``) at slow,
-1.730 ns and 1.720 ns at typical, and 1.192 ns and 1.160 ns at fast. The
+measured means of 2.721 ns (``clk``) and 2.707 ns (``axi_clk``) at slow,
+1.742 ns and 1.690 ns at typical, and 1.203 ns and 1.139 ns at fast. The
 driver adds more to ``clk``, whose pin carries 0.18 pF, than to ``axi_clk``.
 The skew limits come from the worst setup and hold slacks of the paths
 between the two clocks, with the drivers of the constraints.
@@ -169,32 +169,32 @@ between the two clocks, with the drivers of the constraints.
      - axi_clk may be late by (ps)
      - axi_clk may be early by (ps)
    * - slow
-     - 2.428
-     - 2.711
-     - 283
-     - 3.334 / 0.755
-     - 3.229 / 0.637
-     - 755
-     - 637
+     - 2.462
+     - 2.668
+     - 206
+     - 3.31 / 0.741
+     - 2.797 / 0.487
+     - 741
+     - 487
    * - typ
-     - 1.585
-     - 1.695
-     - 110
-     - 4.689 / 0.511
-     - 4.659 / 0.333
-     - 511
-     - 333
+     - 1.608
+     - 1.668
+     - 60
+     - 4.561 / 0.497
+     - 4.526 / 0.263
+     - 497
+     - 263
    * - fast
-     - 1.114
-     - 1.146
-     - 32
-     - 5.444 / 0.358
-     - 5.453 / 0.157
-     - 358
-     - 157
+     - 1.132
+     - 1.127
+     - -5
+     - 5.276 / 0.353
+     - 5.405 / 0.106
+     - 353
+     - 106
 
-``axi_clk`` must therefore reach its pin at most 157 ps before and at most
-358 ps after ``clk`` reaches its own, at the fast corner, and within the
+``axi_clk`` must therefore reach its pin at most 106 ps before and at most
+353 ps after ``clk`` reaches its own, at the fast corner, and within the
 wider limits of the other corners.
 
 ``rst_n`` and ``axi_rst_n`` are asynchronous and may change at any time. Each
@@ -252,196 +252,198 @@ clock drivers. Differences above 10 ps are marked with an asterisk.
    * - slow
      - Pixels
      - input
-     - 0.294
-     - 0.460
-     - 166 (*)
-     - 0.270
-     - 0.471
-     - 201 (*)
+     - 0.150
+     - 0.152
+     - 2
+     - 0.601
+     - 0.785
+     - 184 (*)
    * - slow
      - Pixels
      - output
-     - 0.236
-     - 0.502
-     - 266 (*)
-     - 1.187
-     - 3.142
-     - 1955 (*)
+     - 0.869
+     - 1.103
+     - 234 (*)
+     - 0.873
+     - 2.343
+     - 1470 (*)
    * - slow
      - Edge map
      - input
-     - 0.743
-     - 0.918
-     - 175 (*)
-     - 0.555
-     - 0.830
-     - 275 (*)
-   * - slow
-     - Edge map
-     - output
-     - 1.983
-     - 2.034
-     - 51 (*)
-     - 0.550
-     - 0.824
-     - 274 (*)
-   * - slow
-     - Records
-     - input
-     - 0.169
-     - 0.294
-     - 125 (*)
-     - 0.692
-     - 1.011
-     - 319 (*)
-   * - slow
-     - Records
-     - output
-     - 1.426
-     - 1.587
-     - 161 (*)
-     - 0.570
-     - 0.842
+     - 0.182
+     - 0.352
+     - 170 (*)
+     - 0.645
+     - 0.917
      - 272 (*)
    * - slow
+     - Edge map
+     - output
+     - 1.954
+     - 2.079
+     - 125 (*)
+     - 0.466
+     - 0.672
+     - 206 (*)
+   * - slow
+     - Records
+     - input
+     - 0.618
+     - 0.616
+     - -2
+     - 0.431
+     - 0.862
+     - 431 (*)
+   * - slow
+     - Records
+     - output
+     - 1.610
+     - 1.660
+     - 50 (*)
+     - 0.834
+     - 1.122
+     - 288 (*)
+   * - slow
      - AXI4-Lite
      - input
-     - 4.301
-     - 4.556
-     - 255 (*)
-     - 0.449
-     - 0.632
-     - 183 (*)
+     - 3.578
+     - 3.896
+     - 318 (*)
+     - 0.554
+     - 0.753
+     - 199 (*)
    * - slow
      - AXI4-Lite
      - output
-     - 6.409
-     - 6.541
-     - 132 (*)
-     - 0.492
-     - 0.734
-     - 242 (*)
+     - 6.439
+     - 6.568
+     - 129 (*)
+     - 0.457
+     - 0.697
+     - 240 (*)
    * - slow
      - rst_n
      - input
-     - 1.985
-     - 4.680
-     - 2695 (*)
+     - 1.607
+     - 4.405
+     - 2798 (*)
      - -
      - -
      - -
    * - slow
      - axi_rst_n
      - input
-     - 0.518
-     - 10.187
-     - 9669 (*)
+     - 0.609
+     - 10.279
+     - 9670 (*)
      - -
      - -
      - -
    * - fast
      - Pixels
      - input
+     - 2.301
+     - 2.315
+     - 14 (*)
+     - 0.224
+     - 0.303
+     - 79 (*)
+   * - fast
+     - Pixels
+     - output
+     - 2.593
+     - 2.682
+     - 89 (*)
+     - 0.313
+     - 0.902
+     - 589 (*)
+   * - fast
+     - Edge map
+     - input
+     - 2.154
      - 2.224
-     - 2.294
      - 70 (*)
-     - 0.108
-     - 0.193
-     - 85 (*)
-   * - fast
-     - Pixels
-     - output
-     - 2.283
-     - 2.390
-     - 107 (*)
-     - 0.421
-     - 1.224
-     - 803 (*)
+     - 0.206
+     - 0.306
+     - 100 (*)
    * - fast
      - Edge map
+     - output
+     - 2.827
+     - 2.876
+     - 49 (*)
+     - 0.167
+     - 0.259
+     - 92 (*)
+   * - fast
+     - Records
      - input
-     - 2.328
-     - 2.396
-     - 68 (*)
-     - 0.160
-     - 0.267
-     - 107 (*)
-   * - fast
-     - Edge map
-     - output
-     - 2.793
-     - 2.817
+     - 2.063
+     - 2.087
      - 24 (*)
-     - 0.179
-     - 0.297
-     - 118 (*)
-   * - fast
-     - Records
-     - input
-     - 1.915
-     - 1.976
-     - 61 (*)
-     - 0.270
-     - 0.392
-     - 122 (*)
+     - 0.147
+     - 0.301
+     - 154 (*)
    * - fast
      - Records
      - output
-     - 2.428
-     - 2.492
-     - 64 (*)
-     - 0.190
-     - 0.307
-     - 117 (*)
+     - 2.424
+     - 2.453
+     - 29 (*)
+     - 0.337
+     - 0.434
+     - 97 (*)
    * - fast
      - AXI4-Lite
      - input
-     - 6.792
-     - 6.891
-     - 99 (*)
-     - 0.134
-     - 0.211
-     - 77 (*)
+     - 6.441
+     - 6.569
+     - 128 (*)
+     - 0.151
+     - 0.232
+     - 81 (*)
    * - fast
      - AXI4-Lite
      - output
-     - 7.566
-     - 7.619
-     - 53 (*)
-     - 0.174
-     - 0.276
-     - 102 (*)
+     - 7.570
+     - 7.622
+     - 52 (*)
+     - 0.162
+     - 0.262
+     - 100 (*)
    * - fast
      - rst_n
      - input
-     - 4.070
-     - 5.123
-     - 1053 (*)
+     - 3.900
+     - 5.000
+     - 1100 (*)
      - -
      - -
      - -
    * - fast
      - axi_rst_n
      - input
-     - 2.696
-     - 10.726
-     - 8030 (*)
+     - 2.725
+     - 10.762
+     - 8037 (*)
      - -
      - -
      - -
 
-Every figure of the Liberty views is optimistic against the flat block, by
-24 ps to 266 ps for setup and by 77 ps to 319 ps for hold, leaving the hold
-of ``pix_ready`` and the resets aside. The views are therefore fit for
+The Liberty views agree with the flat block within 2 ps for setup at the
+pixel and record inputs at slow. Every other figure of the views is
+optimistic against the flat block, by 14 ps to 318 ps for setup and by 79 ps
+to 431 ps for hold, leaving the hold of ``pix_ready`` and the resets aside. The views are therefore fit for
 planning, and the block's ports must be timed for sign-off on the netlist
 with the parasitics and the standalone constraints. The differences have
 three causes.
 
 * ``write_timing_model`` leaves most of the 5% on-chip variation out of the
   view's arcs, although the session that writes them holds it. The flat
-  block applies it to the whole clock insertion (2.43 ns on average for
+  block applies it to the whole clock insertion (2.46 ns on average for
   ``clk`` at slow), at the launching or capturing register and at the
-  reference register alike. In a separate run at slow, with the derates
+  reference register alike. In a separate run at slow on run r08's layout,
+  with the derates
   removed from the constraints of both the view and the flat block, the two
   agreed within 5 ps at every output for setup and hold (the hold of
   ``pix_ready`` aside), for setup at the pixel inputs and for hold at the
@@ -451,8 +453,8 @@ three causes.
   inputs by 40 ps for setup. These were not traced further.
 * Each clock-to-output arc holds the longest path only, which the view also
   gives for hold. Hold at the receiver of ``pix_ready``, which several
-  registers drive through logic, comes out 1.96 ns optimistic at slow and
-  0.80 ns at fast.
+  registers drive through logic, comes out 1.47 ns optimistic at slow and
+  0.59 ns at fast.
 * The resets are bounded inside the block by their 7.04 ns maximum delay to
   the first synchronizer stage, which names an internal pin that a view
   cannot hold. The view times them against the capture clock period instead.
@@ -494,55 +496,55 @@ worst slack of every port group is the same in both.
      - Worst slacks
    * - func
      - slow
-     - -0.541
-     - 0.162
-     - -0.541
-     - 0.162
+     - 0.058
+     - 0.211
+     - 0.058
+     - 0.211
      - 0
      - 0
      - equal
    * - func
      - typ
-     - 1.299
-     - 0.148
-     - 1.299
-     - 0.148
+     - 1.445
+     - 0.178
+     - 1.445
+     - 0.178
      - 0
      - 0
      - equal
    * - func
      - fast
-     - 1.915
-     - 0.065
-     - 1.915
-     - 0.065
+     - 2.063
+     - 0.093
+     - 2.063
+     - 0.093
      - 0
      - 0
      - equal
    * - shift
      - slow
-     - 22.368
-     - 0.095
-     - 22.368
-     - 0.095
+     - 22.459
+     - 0.149
+     - 22.459
+     - 0.149
      - 0
      - 0
      - equal
    * - shift
      - typ
-     - 22.950
-     - 0.049
-     - 22.950
-     - 0.049
+     - 23.005
+     - 0.067
+     - 23.005
+     - 0.067
      - 0
      - 0
      - equal
    * - shift
      - fast
-     - 23.272
-     - 0.008
-     - 23.272
-     - 0.008
+     - 23.300
+     - 0.010
+     - 23.300
+     - 0.010
      - 0
      - 0
      - equal
@@ -558,15 +560,15 @@ in the following table. The order of each chain is written by the flow to
 ``build/ewc/reports/scan_chains.txt``.
 
 =======  ===========  ===================================  ================
-Chain    Clock        Ports                                Flip-flops (r08)
+Chain    Clock        Ports                                Flip-flops (r17)
 =======  ===========  ===================================  ================
-0        ``clk``      ``scan_in[0]``, ``scan_out[0]``      699
-1        ``clk``      ``scan_in[1]``, ``scan_out[1]``      699
-2        ``clk``      ``scan_in[2]``, ``scan_out[2]``      699
-3        ``clk``      ``scan_in[3]``, ``scan_out[3]``      700
-4        ``clk``      ``scan_in[4]``, ``scan_out[4]``      699
-5        ``clk``      ``scan_in[5]``, ``scan_out[5]``      699
-6        ``clk``      ``scan_in[6]``, ``scan_out[6]``      700
+0        ``clk``      ``scan_in[0]``, ``scan_out[0]``      731
+1        ``clk``      ``scan_in[1]``, ``scan_out[1]``      731
+2        ``clk``      ``scan_in[2]``, ``scan_out[2]``      731
+3        ``clk``      ``scan_in[3]``, ``scan_out[3]``      731
+4        ``clk``      ``scan_in[4]``, ``scan_out[4]``      731
+5        ``clk``      ``scan_in[5]``, ``scan_out[5]``      731
+6        ``clk``      ``scan_in[6]``, ``scan_out[6]``      732
 7        ``axi_clk``  ``scan_in[7]``, ``scan_out[7]``      158
 =======  ===========  ===================================  ================
 
