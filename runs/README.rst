@@ -41,6 +41,7 @@ r16    bb13b84                           clock tree  -0.292      n/a          +0
 r16    bb13b84                           ECO         +0.058      n/a          +0.091    0         0      n/a           ``r16_r17_signoff.rst``
 r16    bb13b84                           sign-off    -0.071      n/a          met       0         n/a    n/a           ``r16_r17_signoff.rst``
 r17    bb13b84 (r16's build)             sign-off    +0.058      0            +0.010    0         0      n/a           ``r16_r17_signoff.rst``
+r18    bb13b84 (r17's build)             release     +0.058      0            +0.010    0         0      n/a           ``r18_release.rst``
 =====  ================================  ==========  ==========  ===========  ========  ========  =====  ============  ==============================
 
 RTL freeze

@@ -90,9 +90,11 @@ are those of the commit that holds this README.
 
 ## Release
 
-Release 1.0 is made from the build of run r17 with `make views` and `signoff run signoff/ewc.toml --release`, in a
-clone of the commit that carries run r17's record of figures; the tag `v1.0` marks that commit. The release run and
-its verdict are recorded in `runs/r18_release.rst`.
+Release 1.0 is commit 2069702, marked by the annotated tag `v1.0`. It was made from the build of run r17: in a clone
+of that commit with run r17's build folder, `make views` found nothing to do, and `signoff run signoff/ewc.toml
+--release` (run r18) ended SIGNOFF PASS with 29 checks passed in 10 min 58 s, every figure equal to run r17's record
+(`runs/r18_release.rst`). `make signoff` was not run again in that clone. The hand-off views are built under
+`build/ewc/views/` by `make views`, and `doc/integration.rst` gives their comparison with the layout.
 
 ## Building and testing
 
@@ -102,7 +104,7 @@ The test command, which CI runs through `.ci/run`, is:
 
 It runs the reference model's self-checks, `signoff run signoff/ewc.toml --only lock,design,bench,coverage,mutants`,
 the flow through global placement, the floorplan, supply and reset checks, and `signoff run --early` on the placed
-database. It took about 11 minutes on 4 threads here (a clean clone of commit a162f11, empty HOME).
+database. It took 7 min 16 s on 4 threads here (a clean clone of commit b8ef1a6, empty HOME).
 
 The main targets are given below. Each stage saves its database under `build/ewc/results/` and is redone only when
 the content of its inputs changes.
