@@ -42,6 +42,7 @@ r16    bb13b84                           ECO         +0.058      n/a          +0
 r16    bb13b84                           sign-off    -0.071      n/a          met       0         n/a    n/a           ``r16_r17_signoff.rst``
 r17    bb13b84 (r16's build)             sign-off    +0.058      0            +0.010    0         0      n/a           ``r16_r17_signoff.rst``
 r18    bb13b84 (r17's build)             release     +0.058      0            +0.010    0         0      n/a           ``r18_release.rst``
+r19    bb13b84 (one piece, empty build)  sign-off    +0.058      0            +0.010    0         0      n/a           ``r19_one_piece_signoff.rst``
 =====  ================================  ==========  ==========  ===========  ========  ========  =====  ============  ==============================
 
 RTL freeze
@@ -53,11 +54,12 @@ reason from a report, a review or a failing test, named in its commit. Three
 have followed: the settings queue of commit 3fcf6f2 (the failing bench run
 ``short``), on which run r10 is made; its registered pop in 8560d06 (run
 r10's tree-stage timing); and its assertions in bb13b84 (review finding
-R19). The last two are the RTL of runs r11 to r17.
+R19). The last two are the RTL of runs r11 to r19.
 
 Record of figures
 =================
 
 ``runs/signoff.csv`` is written by ``signoff run --record`` (``make signoff
 SIGNOFF_ARGS=--record``); the committed file holds the 21 figures of run r17,
-against which later runs are compared.
+which run r19's ``--record`` run wrote again unchanged, and against which
+later runs are compared.

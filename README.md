@@ -6,32 +6,32 @@ finds every edge to 1/64 pixel, measures feature widths and gaps along the row a
 measurements outside the programmed limits. It is hardened flat as one IHP SG13G2 macro (`ewc`) at 142 MHz, with
 about 31,000 logic cells, three profile engines and eight two-port SRAMs.
 
-**Signed off.** Run r17 ends SIGNOFF PASS (28 checks passed; lock, frozen, rebuilt, levels, faults and record not
-applicable). It is `make signoff SIGNOFF_ARGS=--record` of commit b141fe4, made in the
-build folder of run r16: a clean clone of df65f18 built from an empty `build/` in one piece through the first ECO round,
-whose second round and final stage crashed in the resizer and were completed with the fixes of 5732d2d and b141fe4
-(record `runs/r16_r17_signoff.rst`). The inputs of every stage up to routing are the same in df65f18 and b141fe4, so
-`make` took those stages from run r16 by their content. The ECO stage's first round ran with the ECO script of
-df65f18, its second round by hand with that of b141fe4, and the final stage at 6 threads instead of 8. The target has
-therefore not run in one piece of one commit from an empty folder.
+**Signed off.** Run r19 ends SIGNOFF PASS (28 checks passed; lock, frozen, rebuilt, levels, faults and record not
+applicable), and every own check passes. It is `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` of commit 746eda7 in
+one piece, from an empty `build/` in a clean clone, in 2 h 18 min 32 s on 8 threads (record
+`runs/r19_one_piece_signoff.rst`). Commit 746eda7 has the flow of commit b141fe4. Run r19's final database and views
+equal, byte for byte but for dates, those of run r17, which was `make signoff` of b141fe4 in the build folder of run
+r16, completed there after two crashes in the resizer (record `runs/r16_r17_signoff.rst`). The figures below are
+therefore those of both runs.
 
 **RTL.** RTL freeze was declared at commit 7244764. The settings queue of commit 3fcf6f2 (frames of one to three
 rows, each with its own settings), its registered pop (8560d06) and its assertions (bb13b84) are reviewed
-(`doc/design_review.rst`, sections 2 and 3); bb13b84 is the RTL of runs r11 to r17.
+(`doc/design_review.rst`, sections 2 and 3); bb13b84 is the RTL of runs r11 to r19.
 
 ![Layout](doc/layout.png)
 
-The final layout of run r17 (2,090 x 1,314 um): the SRAMs are highlighted (row buffers RB0 to RB2 on the west edge,
+The final layout of run r19 (2,090 x 1,314 um): the SRAMs are highlighted (row buffers RB0 to RB2 on the west edge,
 gradient rows GM0, GM1 and GD on the north and south edges, the open-edge table OE0 and OE1 on the east edge), the
 standard cells are grey, and of the routing only the clock tree is drawn, since the signal wires cover the whole core at
 this size. Made by `make picture` (`flow/picture.tcl`).
 
 ## Targets and results
 
-Each figure names the run that made it (records in `runs/`). Run r17 is commit b141fe4 (RTL of commit bb13b84), in
-the build of run r16; run r10 (commit 0d65115, RTL 3fcf6f2) is the earlier sign-off, given for comparison.
+Each figure names the run that made it (records in `runs/`). Run r19 is commit 746eda7 (flow of b141fe4, RTL of
+commit bb13b84) from an empty build folder; its final database equals run r17's, so the column holds both runs'
+figures. Run r10 (commit 0d65115, RTL 3fcf6f2) is the earlier sign-off, given for comparison.
 
-| Target | Specification | r17 | r10 |
+| Target | Specification | r19 (= r17) | r10 |
 |---|---|---|---|
 | Main clock, setup | 7.04 ns at slow (1.08 V, 125 C), 5% OCV, 210 ps uncertainty | met, +0.058 ns (`u_pairing.stage1_edge[0]` into `u_distance.stage2_offset_term[29]`) | met, +0.123 ns |
 | Hold | met at every corner and mode, 50 ps uncertainty | met: +0.093 ns func at fast, +0.010 ns shift at fast (`axi_rst_n` into its synchronizer) | met, +0.013 ns shift at fast |
@@ -51,8 +51,10 @@ the build of run r16; run r10 (commit 0d65115, RTL 3fcf6f2) is the earlier sign-
 
 ## Status
 
-Closed (run r17):
+Closed (run r19):
 
+- `make signoff` runs in one piece of one commit from an empty folder: run r19 of 746eda7, 2 h 18 min 32 s at 8
+  threads, with no crash, SIGNOFF PASS and every own check passing; its final database equals run r17's.
 - Sign-off passes in both modes at every corner, with DRC, LVS, antennas, grid and IR drop, equivalence and gate
   simulation.
 - SRAM input slew: the lookup that made the buffers ahead of SRAM input pins found no bus pin until ba9411b, so only 16
@@ -60,18 +62,17 @@ Closed (run r17):
   extracted slew exceeds 0.40 ns.
 - The shift-mode hold of `rst_n` (run r12, -0.022 ns): the delay cell ahead of its synchronizer takes the longest
   master in the final stage.
-- The ECO stage routes only the nets that it changes (623 and 48 nets in run r16's two rounds).
+- The ECO stage routes only the nets that it changes (623 and 48 nets in the two rounds of runs r16 and r19).
 - Frames of one to three rows are specified and tested (bench run `short`), and the RTL gives the specified outcome.
 - The outline is set by coordinates and held by the floorplan check; `make checks` runs every check and reports each.
-- Review finding R20: the mutant was not drawn in run r17 (`doc/design_review.rst`).
+- Review finding R20: the mutant was not drawn in runs r17 and r19, whose draws of 52 mutants are the same
+  (`doc/design_review.rst`).
 
 Open:
 
-- The `make signoff` target has not run in one piece of one commit from an empty folder: run r16 crashed twice in the
-  resizer after the first ECO round, and run r17 completed it in the same folder (see above).
 - The resizer crashes (signal 11 in `GlobalRouter::addDirtyNet`) when it edits a routed database outside an
   incremental global route. The final stage now runs inside one; the ECO rounds instead skip setup repair once setup is
-  met, and their hold repair ran without a crash in runs r13 and r16.
+  met, and their hold repair ran without a crash in runs r13, r16 and r19.
 - Correlation before routing is not within 25 ps. On run r10's final layout the placement estimate read -0.199 ns
   where sign-off read +0.123 ns, with errors of up to 0.59 ns at single endpoints: nets that detour round the SRAMs
   read short, and long straight nets read about twice the resistance of the extraction. A scale of 0.6 on the
@@ -80,20 +81,23 @@ Open:
   read -0.071 ns at `edge_ready` into `u_edge_buffer.u_head_gate`.
 - The LVS extraction merges two via cuts of different nets at exactly the minimum spacing (the kit's magic import rule
   for Via1 to Via4 closes gaps up to 0.22 um): run r13 had one such short, and the router, which keeps the kit's
-  spacing, can draw another. Run r17 has none.
-- Antenna repair reruns the router's first passes each round, and one net took four rounds in run r16's route stage
-  (50 min in all).
+  spacing, can draw another. Runs r17 and r19 have none.
+- Antenna repair reruns the router's first passes each round: the route stage's check found one violation four times
+  in a row in runs r16 and r19 (50 min 18 s for the stage in run r19).
 - The Liberty views are optimistic against flat timing, so they are for planning only (`doc/integration.rst`).
 
-The figures in this file come from run r17 on commit b141fe4 unless a row names run r10; the documents and scripts
-are those of the commit that holds this README.
+The figures in this file come from run r19 on commit 746eda7 (equal to run r17's on commit b141fe4) unless a row
+names run r10; the documents and scripts are those of the commit that holds this README.
 
 ## Release
 
 Release 1.0 is commit 2069702, marked by the annotated tag `v1.0`. It was made from the build of run r17: in a clone
 of that commit with run r17's build folder, `make views` found nothing to do, and `signoff run signoff/ewc.toml
 --release` (run r18) ended SIGNOFF PASS with 29 checks passed in 10 min 58 s, every figure equal to run r17's record
-(`runs/r18_release.rst`). `make signoff` was not run again in that clone. The hand-off views are built under
+(`runs/r18_release.rst`). `make signoff` was not run again in that clone. Run r19 then built, from an empty folder,
+commit 746eda7, which differs from 2069702 in documents only: its final database and views equal those of the release
+byte for byte, but for the dates in each SPEF and in the GDS, whose layout is the same
+(`runs/r19_one_piece_signoff.rst`). The hand-off views are built under
 `build/ewc/views/` by `make views`, and `doc/integration.rst` gives their comparison with the layout.
 
 ## Building and testing
@@ -113,7 +117,7 @@ the content of its inputs changes.
 |---|---|
 | `make synth`, `floorplan`, `place`, `detail-place`, `cts`, `grt`, `route`, `eco`, `finish` | the flow, stage by stage, up to the final database and GDS; `eco` runs two rounds of repair against the routed layout's extraction, each routing only the nets that it changes (`flow/eco_extract.tcl`, `flow/eco.tcl`) |
 | `make views` | hand-off views under `build/ewc/views/`: GDS, LEF, Liberty and SPEF for each corner, the final netlist, and standalone SDC for each mode and corner (`flow/views.mk`) |
-| `make signoff` | every stage from an empty `build/`, then the complete `signoff run signoff/ewc.toml`, `make checks` and `make views`; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | every stage from an empty `build/` (2 h 18 min at 8 threads in run r19), then the complete `signoff run signoff/ewc.toml`, `make checks` and `make views`; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 | `make checks` | the project's own checks, each run and reported even after one fails: floorplan, supplies, four-state reset, scan shift, clocks (each corner on sign-off's extraction), latency |
 | `make picture` | the layout picture above, from the final database |
 | `make test-function` | bench, coverage and mutants through `signoff` |
