@@ -108,7 +108,7 @@ The test command, which CI runs through `.ci/run`, is:
 
 It runs the reference model's self-checks, `signoff run signoff/ewc.toml --only lock,design,bench,coverage,mutants`,
 the flow through global placement, the floorplan, supply and reset checks, and `signoff run --early` on the placed
-database. It took 7 min 16 s on 4 threads here (a clean clone of commit b8ef1a6, empty HOME).
+database. It took 4 min 42 s on 4 threads here (a clean clone of commit 7fb0f39, empty HOME).
 
 The main targets are given below. Each stage saves its database under `build/ewc/results/` and is redone only when
 the content of its inputs changes.
