@@ -174,8 +174,9 @@ include flow/views.mk
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# The complete sign-off run, then the project's own checks, which read its
-# report; the run's verdict is the target's exit status.
+# The complete sign-off run of release 1.1's layout, then the project's own
+# checks, which read its report, and the views; then the window ECO on that
+# layout with the same three. Every verdict counts in the target's status.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv, the record that later runs
 # are compared with.
 SIGNOFF_ARGS ?=
@@ -185,7 +186,8 @@ signoff: $(STAMPS)/finish-$(FINISH_HASH)
 	  verdict=$$?; \
 	  $(MAKE) --no-print-directory checks; checks=$$?; \
 	  $(MAKE) --no-print-directory views; views=$$?; \
-	  exit $$(( verdict || checks || views ))
+	  $(MAKE) --no-print-directory window-signoff; window=$$?; \
+	  exit $$(( verdict || checks || views || window ))
 
 # Layout picture for the README, from the final database
 # The GUI stays open after an error in the script, so it runs under a
@@ -194,6 +196,148 @@ picture: $(STAMPS)/finish-$(FINISH_HASH)
 	PICTURE_DB=$(RESULTS)/6_final.odb PICTURE_PNG=doc/layout.png \
 	  timeout 300 xvfb-run -a openroad -gui -no_splash flow/picture.tcl
 	test -s doc/layout.png
+
+# ----------------------------------------------------------------------------
+# Release 1.2: column window, an ECO on the signed-off layout
+# ----------------------------------------------------------------------------
+
+# The frozen sources above build release 1.1 unchanged. The window's RTL,
+# bench, case and model changes are eco/window.patch, applied to a copy in
+# build/window/src; build/window/design.json names the copy's files from the
+# project's root, where sign-off reads them.
+WINDOW         = build/window
+WINDOW_SOURCE  = $(WINDOW)/src
+WINDOW_RESULTS = $(WINDOW)/results
+WINDOW_STAMPS  = $(WINDOW)/stamps
+FROZEN_SOURCES = $(VERILOG_FILES) design.json tb/ewc_tb.sv tb/README.rst tests/make_cases.py \
+                 $(sort $(wildcard tests/cases/*)) model/ewc_model.py model/test_ewc_model.py
+
+WINDOW_SOURCE_HASH := $(call chain_hash,,$(FROZEN_SOURCES) eco/window.patch eco/design_json.py)
+WINDOW_SYNTH_HASH  := $(call chain_hash,$(WINDOW_SOURCE_HASH),flow/config.mk constraints/ewc_func.sdc)
+WINDOW_PATCH_HASH  := $(call chain_hash,$(FINISH_HASH)$(WINDOW_SYNTH_HASH),flow/eco_window.tcl flow/eco_patch.py flow/frozen_repair.tcl)
+WINDOW_ROUNDS_HASH := $(call chain_hash,$(WINDOW_PATCH_HASH),flow/eco_frozen.tcl flow/eco_extract.tcl flow/via_gaps.tcl)
+WINDOW_FINISH_HASH := $(call chain_hash,$(WINDOW_ROUNDS_HASH),)
+
+WINDOW_VERILOG = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(WINDOW)/design.json)
+WINDOW_ORFS    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
+                 WORK_HOME=$(WINDOW) RESULTS_DIR=$(WINDOW_RESULTS) LOG_DIR=$(WINDOW)/logs \
+                 REPORTS_DIR=$(WINDOW)/reports OBJECTS_DIR=$(WINDOW)/objects \
+                 VERILOG_FILES="$(WINDOW_VERILOG)" NUM_CORES=$(NUM_CORES)
+
+.PHONY: window-source window-synth eco-window eco-window-rounds window-finish window-signoff \
+        window-checks window-views window-function
+
+window-source: $(WINDOW_STAMPS)/source-$(WINDOW_SOURCE_HASH)
+
+$(WINDOW_STAMPS)/source-$(WINDOW_SOURCE_HASH):
+	rm -rf $(WINDOW_SOURCE) $(WINDOW_STAMPS)/source-*
+	mkdir -p $(WINDOW_SOURCE) $(WINDOW_STAMPS)
+	cp -r rtl tb tests model design.json $(WINDOW_SOURCE)/
+	patch -p1 -s -d $(WINDOW_SOURCE) --no-backup-if-mismatch < eco/window.patch
+	python3 eco/design_json.py $(WINDOW_SOURCE) > $(WINDOW)/design.json
+	touch $@
+
+# The flow's own synthesis of the changed RTL, which the patch stage reads and
+# the equivalence check proves the layout against
+window-synth: $(WINDOW_STAMPS)/synth-$(WINDOW_SYNTH_HASH)
+
+$(WINDOW_STAMPS)/synth-$(WINDOW_SYNTH_HASH): $(WINDOW_STAMPS)/source-$(WINDOW_SOURCE_HASH)
+	rm -f $(WINDOW_STAMPS)/synth-*
+	$(WINDOW_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	touch $@
+
+# The patch on release 1.1's final database (flow/eco_window.tcl): new and
+# changed cones from flow/eco_patch.py, dead logic swept, registers on the
+# clock branches and the scan chains, touched nets routed.
+eco-window: $(WINDOW_STAMPS)/patch-$(WINDOW_PATCH_HASH)
+
+$(WINDOW_STAMPS)/patch-$(WINDOW_PATCH_HASH): $(STAMPS)/finish-$(FINISH_HASH) $(WINDOW_STAMPS)/synth-$(WINDOW_SYNTH_HASH)
+	rm -f $(WINDOW_STAMPS)/patch-*
+	cp $(RESULTS)/6_final.odb $(WINDOW_RESULTS)/6_0_base.odb
+	cp $(RESULTS)/6_final.sdc $(RESULTS)/5_route.sdc $(WINDOW_RESULTS)/
+	$(WINDOW_ORFS) run RUN_SCRIPT=flow/eco_window.tcl RUN_LOG_NAME_STEM=6_2_eco_window ECO_INPUT=6_0_base.odb \
+	  ECO_OLD_NETLIST=$(abspath $(RESULTS)/1_2_yosys.v) ECO_NEW_NETLIST=$(abspath $(WINDOW_RESULTS)/1_2_yosys.v) \
+	  ECO_CHAINS_IN=$(abspath $(BUILD)/reports/scan_chains.txt) ECO_OUTPUT=6_2_eco_window.odb
+	touch $@
+
+# Two repair rounds against the extraction with every start cell in place
+# (flow/eco_frozen.tcl), then the final database and GDS
+define window_round
+	$(WINDOW_ORFS) run RUN_SCRIPT=flow/eco_extract.tcl RUN_LOG_NAME_STEM=6_3_extract_$(2) ECO_INPUT=$(1) ECO_SPEF=6_3_$(2)
+	sed 's/^\*C_UNIT 1 PF$$/*C_UNIT 1.12 PF/' $(WINDOW_RESULTS)/6_3_$(2).spef > $(WINDOW_RESULTS)/6_3_$(2)_slow.spef
+	sed 's/^\*C_UNIT 1 PF$$/*C_UNIT 0.88 PF/' $(WINDOW_RESULTS)/6_3_$(2).spef > $(WINDOW_RESULTS)/6_3_$(2)_fast.spef
+	grep -q '^\*C_UNIT 1.12 PF$$' $(WINDOW_RESULTS)/6_3_$(2)_slow.spef
+	grep -q '^\*C_UNIT 0.88 PF$$' $(WINDOW_RESULTS)/6_3_$(2)_fast.spef
+	$(WINDOW_ORFS) run RUN_SCRIPT=flow/eco_frozen.tcl RUN_LOG_NAME_STEM=6_3_eco_$(2) ECO_INPUT=$(1) \
+	  ECO_SPEF=6_3_$(2) ECO_OUTPUT=$(3) ECO_LOG=6_3_eco_$(2).txt \
+	  ECO_START_CELLS=$(abspath $(WINDOW_RESULTS)/eco_window_start_cells.txt)
+endef
+
+eco-window-rounds: $(WINDOW_STAMPS)/rounds-$(WINDOW_ROUNDS_HASH)
+
+$(WINDOW_STAMPS)/rounds-$(WINDOW_ROUNDS_HASH): $(WINDOW_STAMPS)/patch-$(WINDOW_PATCH_HASH)
+	rm -f $(WINDOW_STAMPS)/rounds-*
+	$(call window_round,6_2_eco_window.odb,first,6_3_eco_first.odb)
+	$(call window_round,6_3_eco_first.odb,second,5_route.odb)
+	touch $@
+
+window-finish: $(WINDOW_STAMPS)/finish-$(WINDOW_FINISH_HASH)
+
+$(WINDOW_STAMPS)/finish-$(WINDOW_FINISH_HASH): $(WINDOW_STAMPS)/rounds-$(WINDOW_ROUNDS_HASH)
+	rm -f $(WINDOW_STAMPS)/finish-*
+	$(WINDOW_ORFS) do-finish
+	$(WINDOW_ORFS) do-gds
+	touch $@
+
+# Sign-off of the ECO, then the project's own checks and the views on its
+# database
+window-signoff: $(WINDOW_STAMPS)/finish-$(WINDOW_FINISH_HASH)
+	signoff run signoff/ewc_window.toml --out build/signoff/ewc_window -j $(NUM_CORES) $(SIGNOFF_ARGS); \
+	  verdict=$$?; \
+	  $(MAKE) --no-print-directory window-checks; checks=$$?; \
+	  $(MAKE) --no-print-directory window-views; views=$$?; \
+	  exit $$(( verdict || checks || views ))
+
+window-checks: $(WINDOW_STAMPS)/finish-$(WINDOW_FINISH_HASH)
+	status=0; results=""; \
+	for check in check-floorplan window-check-supplies window-check-reset window-check-scan window-check-clocks \
+	             window-check-latency; do \
+	  if $(MAKE) --no-print-directory $$check; then results="$$results\nPASS $$check"; \
+	  else results="$$results\nFAIL $$check"; status=1; fi; \
+	done; printf "\nOwn checks of the ECO:$$results\n"; exit $$status
+
+.PHONY: window-check-supplies window-check-reset window-check-scan window-check-clocks window-check-latency
+
+window-check-supplies:
+	CHECK_DB=$(WINDOW_RESULTS)/6_final.odb openroad -no_splash -exit scripts/check_supplies.tcl
+
+window-check-reset: $(WINDOW_STAMPS)/synth-$(WINDOW_SYNTH_HASH)
+	RESET_CHECK_DESIGN=$(WINDOW)/design.json RESET_CHECK_NETLIST=$(CURDIR)/$(WINDOW_RESULTS)/1_2_yosys.v \
+	  RESET_CHECK_DIR=$(CURDIR)/build/checks/window_reset scripts/check_reset.sh
+
+window-check-scan:
+	SCAN_REPORT=$(CURDIR)/$(WINDOW)/reports/scan_chains.txt SCAN_CHECK_DIR=$(CURDIR)/build/checks/window_scan \
+	  scripts/check_scan.sh $(WINDOW_RESULTS)/6_final.odb
+
+window-check-clocks:
+	status=0; \
+	for corner in slow_1p08V_125C fast_1p32V_m40C; do \
+	  CHECK_DB=$(WINDOW_RESULTS)/6_final.odb CHECK_CORNER=$${corner%%_*} \
+	    CHECK_SPEF=build/signoff/ewc_window/parasitics/$$corner.spef \
+	    openroad -no_splash -exit scripts/check_clocks.tcl || status=1; \
+	done; exit $$status
+
+window-check-latency:
+	scripts/check_latency.py build/signoff/ewc_window/report.json
+
+# Views of the ECO's database, made by the rules of flow/views.mk on the
+# window's folder
+window-views: $(WINDOW_STAMPS)/finish-$(WINDOW_FINISH_HASH)
+	$(MAKE) --no-print-directory views BUILD=$(WINDOW) STAMPS=$(WINDOW_STAMPS) FINISH_HASH=$(WINDOW_FINISH_HASH)
+
+# Bench, coverage and mutants of the patched sources, as CI runs them
+window-function: window-source
+	signoff run signoff/ewc_window.toml --only design,bench,coverage,mutants --out build/signoff/window_function
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -269,6 +413,7 @@ VIA_GAPS_DB ?= $(RESULTS)/5_route.odb
 test-via-gaps:
 	VIA_GAPS_DB=$(VIA_GAPS_DB) openroad -no_splash -threads 1 -exit scripts/via_gaps_planted.tcl
 
-# The continuous-integration run: function checks, the flow through global
-# placement, and the checks that hold the placed design to its targets.
-ci: test-model test-function place check-floorplan check-supplies check-reset early
+# The continuous-integration run: function checks of release 1.1 and of the
+# patched window sources, the flow through global placement, and the checks
+# that hold the placed design to its targets.
+ci: test-model test-function window-function place check-floorplan check-supplies check-reset early

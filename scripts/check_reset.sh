@@ -56,7 +56,7 @@ run() {
   fi
 }
 
-RTL=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+RTL=$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' "${RESET_CHECK_DESIGN:-design.json}")
 run rtl $RTL "$STDCELL/sg13g2_udp.v" "$STDCELL/sg13g2_stdcell.v" $SRAM_MODELS
 
 if [ -f "$NETLIST" ]; then
