@@ -391,3 +391,122 @@ each.
      - low
      - The section says that the copies are made in the database, not by the resizer.
      - none needed
+
+5 Column window (release 1.2)
+=============================
+
+Release 1.2 adds one function, the column window of the specification,
+section 3.11. The RW register ``COLUMN_WINDOW`` at offset 0x1C holds
+``COL_FIRST`` and ``COL_LAST``, and a measurement record enters the record
+FIFO only when its column lies between them. The window is a setting of the
+specification, section 4. ``ewc_registers`` keeps it as a fourth setting with
+a clock gate for each byte lane, and ``ewc_control`` queues it beside the
+72-bit copy of the other settings (``pending_window``, ``snapshot_window``) on
+the same gates. The pairing unit loads it with the limits, and a registered
+flag per lane (``in_window``), set one stage ahead from a group counter, gates
+``outside`` at stage 5. The marker rule, ``RECORD_COUNT`` and the FIFO writes
+follow from the gated result. ``ID`` reads 0x45574302.
+
+The frozen design of release 1.1 (run r23) stays as it is. The change is a
+patch under ``eco/`` that make applies to a copy, and it is placed on the
+routed layout as a functional ECO with its own sign-off configuration. With
+the reset value of the window, every map word, record, latency and rate of
+every existing case equals that of release 1.1.
+
+5.1 Cases worked through
+------------------------
+
+The cases in which the window meets the marker rule, the settings queue, a
+reset or a flush are given in the following table, with the outcome and the
+bench run that shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 45 20
+
+   * - Case
+     - Outcome
+     - Shown by
+   * - Every out-of-limit measurement of a row lies outside the window
+     - No marker and no record for the row, and ``RECORD_COUNT`` does not change. The row's map words are sent as before.
+     - bench run ``window``, seed 7
+   * - The first out-of-limit measurement of a row lies outside the window and a later one inside
+     - The marker goes ahead of the later measurement's record, once for the row.
+     - bench run ``window``, seed 7
+   * - A map word with out-of-limit pairs on both sides of a bound, and at x = ``COL_FIRST`` and x = ``COL_LAST``
+     - The lanes inside the window, both bounds included, give records in increasing x after the marker if it is due. The other lanes give none.
+     - bench run ``window``, seed 7
+   * - Dense out-of-limit rows with most measurements outside the window
+     - Measurements outside the window take no place in the record FIFO. The stall level counts the records in the FIFO as before.
+     - bench run ``window``, seed 7
+   * - A copy with ``COL_FIRST`` greater than ``COL_LAST``
+     - The frame sends no measurement record and no marker, and ``RECORD_COUNT`` does not change.
+     - bench run ``window``, seed 7
+   * - Frames of one, two and three rows back to back, each with its own window
+     - Each frame's records follow its own window, with up to three copies queued.
+     - bench run ``window``, seed 7
+   * - ``COLUMN_WINDOW`` written at the edge that accepts a frame's first group
+     - Not included in that frame's copy. Used from the next frame that starts after the write.
+     - bench run ``window``, seed 7
+   * - ``COLUMN_WINDOW`` written during a frame
+     - Used from the next frame that starts after the write. The frames already queued keep their windows.
+     - bench runs ``settings`` and ``window``, seed 7
+   * - ``COLUMN_WINDOW`` written with some byte strobes low
+     - Only the bytes with their strobes high change, and a frame copies the bytes as they stand at its first group.
+     - bench run ``registers``, seed 6
+   * - A reset of ``axi_clk`` alone with frames queued
+     - The queued frames keep their copies. ``COLUMN_WINDOW`` reads 0x03FF0000 in the first access after the reset, and the first frame accepted after it uses every column.
+     - bench run ``settings``
+   * - A reset of ``clk`` alone
+     - ``COLUMN_WINDOW`` keeps its value. The queue empties with the pipeline, and the window in use returns to every column until the first frame after the reset loads its copy, taken from the register at its first group.
+     - bench run ``window``, seed 7
+   * - A flush while the window is not at its reset value
+     - The register and the queued copies are unchanged. The frames ahead of the flush finish with their own windows, and the frame after it takes its copy at its first group.
+     - bench run ``window``, seed 7
+   * - Reads of ``ID`` and of offsets 0x1C, 0x3C and 0xFC
+     - ``ID`` reads 0x45574302. Offset 0x1C gives OKAY and 0x03FF0000 after reset, where release 1.1 gave DECERR and 0. Offsets 0x3C and 0xFC still give DECERR and 0.
+     - bench run ``registers``, seed 6
+   * - Every existing case, with the window at its reset value
+     - Every map word, record, latency and rate equals that of release 1.1.
+     - the existing bench runs, ``workload`` to ``short``
+
+5.2 Findings
+------------
+
+The findings of the review of the release plan are given in the following
+table, with the answer to each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Id
+     - Failing case
+     - Severity
+     - Answer
+     - Covered by
+   * - E1
+     - Register outcomes change. A read of offset 0x1C gives OKAY where release 1.1 gave DECERR, a reset of ``axi_clk`` resets the window with the other settings, and ``RECORD_COUNT`` leaves out the markers.
+     - medium
+     - Outcomes as specified (specification, sections 3.11 and 4, and the interface datasheet, sections 3.2 and 3.3).
+     - bench runs ``registers`` (seed 6) and ``settings``, which also check ``COLUMN_WINDOW``
+   * - E2
+     - The change adds clock cells outside the except list of the frozen check. New byte-lane gates, their leaves and the gate copies for about 130 new registers change the cells and sinks of the tree.
+     - high
+     - The ECO hangs every new register by the rule of the specification, section 8.5, with at most eight registers a leaf and eight leaves a driver. A new part is a copy of its gate with its own driver and leaves. Every clock cell that the ECO adds is logged and listed under the frozen check's exceptions, so that the check passes.
+     - frozen check of the release 1.2 run
+   * - E3
+     - The ECO rounds move start cells. Resized start cells are unlocked at legalization, balance buffers are removed, and the final stage resizes cells.
+     - high
+     - The ECO rounds run in frozen mode. Every start cell is locked before each legalization, a new master is taken only where it fits the cell's present sites, and no balance buffer of ``axi_clk`` is removed.
+     - release 1.2 run, whose record gives the cells moved and removed
+   * - E4
+     - The ECO stitches its new registers into the scan chains, so the chain-order report of placement no longer matches the stitched chains and their lengths.
+     - medium
+     - The ECO writes its own chain-order report, the scan check reads it, and the chain table of the integration notes is renewed.
+     - scan check of the release 1.2 run
+   * - E5
+     - With the frozen design edited in place, ``make signoff`` would rebuild the new RTL from scratch, and the frozen check would fail on every cell.
+     - high
+     - The frozen design stays. The change is a patch under ``eco/`` that make applies to a copy, with its own sign-off configuration. The sign-off of the base equals run r23 by the record check.
+     - record check of the base in the release 1.2 run

@@ -121,26 +121,42 @@ The registers are given in the following table. RW registers are in the
 ``axi_clk`` domain and take their reset value at a reset of ``axi_clk``. The
 status and counters are in the ``clk`` domain.
 
-=======  ================  ======  ============  ================================================
-Offset   Name              Access  Reset         Contents
-=======  ================  ======  ============  ================================================
-0x00     ``ID``            RO      0x45574301    identifier
-0x04     ``CONTROL``       RW      0x00000000    bit 0 FLUSH, bit 1 CLEAR
-0x08     ``STATUS``        RO/W1C  0x00000000    bit 0 FLUSH_BUSY, bit 1 SOF_ERROR, bit 2 EOL_ERROR
-0x0C     ``PARAMETERS``    RO      0x00001003    bits 3:0 P, bits 15:8 record FIFO depth
-0x10     ``THRESHOLD``     RW      0x00002080    bits 7:0 grey threshold T, bits 15:8 magnitude threshold TM
-0x14     ``WIDTH_LIMITS``  RW      0x3FFF0000    bits 13:0 WIDTH_MIN, bits 29:16 WIDTH_MAX, 1/16 pixel
-0x18     ``GAP_LIMITS``    RW      0x3FFF0000    bits 13:0 GAP_MIN, bits 29:16 GAP_MAX, 1/16 pixel
-0x20     ``GROUP_COUNT``   RO      0             groups accepted
-0x24     ``EDGE_COUNT``    RO      0             edges in the map words sent to the output buffer
-0x28     ``RECORD_COUNT``  RO      0             measurement records written to the FIFO (markers aside)
-0x2C     ``FRAME_COUNT``   RO      0             frames started
-0x30     ``STALL_COUNT``   RO      0             cycles with ``stall`` set
-0x34     ``HOLD_COUNT``    RO      0             cycles with ``hold`` set
-=======  ================  ======  ============  ================================================
+=======  ===================  ======  ============  ==========================================================
+Offset   Name                 Access  Reset         Contents
+=======  ===================  ======  ============  ==========================================================
+0x00     ``ID``               RO      0x45574302    bits 31:8 identifier 0x455743, bits 7:0 revision
+0x04     ``CONTROL``          RW      0x00000000    bit 0 FLUSH, bit 1 CLEAR
+0x08     ``STATUS``           RO/W1C  0x00000000    bit 0 FLUSH_BUSY, bit 1 SOF_ERROR, bit 2 EOL_ERROR
+0x0C     ``PARAMETERS``       RO      0x00001003    bits 3:0 P, bits 15:8 record FIFO depth
+0x10     ``THRESHOLD``        RW      0x00002080    bits 7:0 grey threshold T, bits 15:8 magnitude threshold TM
+0x14     ``WIDTH_LIMITS``     RW      0x3FFF0000    bits 13:0 WIDTH_MIN, bits 29:16 WIDTH_MAX, 1/16 pixel
+0x18     ``GAP_LIMITS``       RW      0x3FFF0000    bits 13:0 GAP_MIN, bits 29:16 GAP_MAX, 1/16 pixel
+0x1C     ``COLUMN_WINDOW``    RW      0x03FF0000    bits 9:0 COL_FIRST, bits 25:16 COL_LAST, columns
+0x20     ``GROUP_COUNT``      RO      0             groups accepted
+0x24     ``EDGE_COUNT``       RO      0             edges in the map words sent to the output buffer
+0x28     ``RECORD_COUNT``     RO      0             measurement records written to the FIFO (markers aside)
+0x2C     ``FRAME_COUNT``      RO      0             frames started
+0x30     ``STALL_COUNT``      RO      0             cycles with ``stall`` set
+0x34     ``HOLD_COUNT``       RO      0             cycles with ``hold`` set
+=======  ===================  ======  ============  ==========================================================
 
-Bits not listed read 0 and ignore writes. The reset values of the limits
-accept every measurement, so no record is sent until limits are written.
+Bits not listed read 0 and ignore writes. The offsets 0x38 to 0xFC hold no
+register, so a read or write of any of them (0x3C and 0xFC among them) gives
+DECERR. The reset values of the limits accept every measurement and the reset
+value of ``COLUMN_WINDOW`` covers every column, so no record is sent until
+limits are written.
+
+``ID``: bits 7:0 hold the revision of the function (specification, section
+1), which is 0x02 from release 1.2.
+
+``COLUMN_WINDOW``: measurement records are sent only for the columns
+``COL_FIRST`` to ``COL_LAST``, both included (specification, section 3.11).
+The register was added in release 1.2. Up to release 1.1, offset 0x1C gave
+DECERR and read data 0. ``COL_FIRST`` lies in bytes 0 and 1 and ``COL_LAST``
+in bytes 2 and 3, and each byte is written only where its strobe is high. A
+bound therefore changes in one step only when both of its strobes are high
+(``s_axi_wstrb`` 0x3 for ``COL_FIRST``, 0xC for ``COL_LAST``, 0xF for both),
+and a frame copies the bytes as they stand at its first group.
 
 ``CONTROL.FLUSH``: writing 1 requests a flush. The bit reads 1 from the write
 until the flush has ended. Writing 0 has no effect, and a request during a
@@ -168,19 +184,37 @@ written to the output buffer or the FIFO.
 The outcome where two requests meet on one register or resource is given in
 the following table.
 
-============================================================  ========================================================
-Case                                                          Outcome
-============================================================  ========================================================
-A read and a write of one register taken at the same edge     the read returns the value before the write
-A write to a setting during a frame                           used from the next frame that starts after the write
-A write at the edge that accepts a frame's first group        used from the frame after that one
-A counter read while it counts                                the value at the edge that takes the read address
-A counter event at the edge of ``CONTROL.CLEAR``              lost; the counter reads 0 after the clear
-``STATUS`` write of 1 at the edge that sets the same bit      the bit stays set
-A flush request during a row                                  the flush starts after the row's last group
-A flush request during a flush                                ignored
-A reset of ``clk`` during a transfer on any stream            the transfer is lost, and valid and ready fall
-A reset of ``axi_clk`` during a write or read                 the access is lost, and no response is sent
-A reset of ``clk`` during a flush                             the flush ends
-A reset of ``axi_clk`` while a flush waits for the row end    the flush still starts at the row end
-============================================================  ========================================================
+==========================================================================  ========================================================
+Case                                                                        Outcome
+==========================================================================  ========================================================
+A read and a write of one register taken at the same edge                   the read returns the value before the write
+A write to a setting during a frame                                         used from the next frame that starts after the write
+A write at the edge that accepts a frame's first group                      used from the frame after that one
+A counter read while it counts                                              the value at the edge that takes the read address
+A counter event at the edge of ``CONTROL.CLEAR``                            lost; the counter reads 0 after the clear
+``STATUS`` write of 1 at the edge that sets the same bit                    the bit stays set
+A flush request during a row                                                the flush starts after the row's last group
+A flush request during a flush                                              ignored
+A reset of ``clk`` during a transfer on any stream                          the transfer is lost, and valid and ready fall
+A reset of ``axi_clk`` during a write or read                               the access is lost, and no response is sent
+A reset of ``clk`` during a flush                                           the flush ends
+A reset of ``axi_clk`` while a flush waits for the row end                  the flush still starts at the row end
+``COLUMN_WINDOW`` written at the edge that accepts a frame's first group    not included in that frame's copy, used from the next
+                                                                            frame that starts after the write
+``COLUMN_WINDOW`` written during a frame                                    used from the next frame that starts after the write,
+                                                                            and the frames already queued keep their windows
+A reset of ``axi_clk`` alone with frames queued                             the queued frames keep their copies, ``COLUMN_WINDOW``
+                                                                            reads 0x03FF0000, and the first frame accepted after
+                                                                            the reset uses every column unless the register is
+                                                                            written before its first group
+A reset of ``clk`` alone                                                    ``COLUMN_WINDOW`` keeps its value, and the window in use
+                                                                            returns to every column until the first frame after
+                                                                            the reset loads its copy, taken at its first group
+A flush while ``COLUMN_WINDOW`` is not at its reset value                   the register and the queued copies are unchanged, the
+                                                                            frames ahead of the flush finish with their own
+                                                                            windows, and the frame after it takes its copy at its
+                                                                            first group
+A copy with ``COL_FIRST`` greater than ``COL_LAST``                         the frame sends no measurement record and no marker,
+                                                                            and ``RECORD_COUNT`` does not change. Its map words are
+                                                                            sent as before
+==========================================================================  ========================================================

@@ -28,6 +28,12 @@ CarabidBeetle-EWC interface datasheet. This document defines what the channel
 computes, bit-exactly, and when. The reference model in ``model/`` follows it
 line by line.
 
+Release 1.2 adds the column window, which limits the measurement records to a
+range of columns (sections 3.11 and 4). The revision field of the ``ID``
+register (bits 7:0) numbers the versions of the function seen at the ports and
+registers. It reads 0x01 in releases 1.0 and 1.1, and 0x02 from release 1.2. A
+release that changes only the layout keeps the revision.
+
 1.1 Main figures
 ----------------
 
@@ -46,6 +52,7 @@ Measurement resolution            1/16 pixel
 Longest row measurement           1,023 pixels
 Longest column measurement        254 rows
 Record FIFO                       16 records
+Column window (release 1.2)       one range of columns a frame, 0 to 1023
 Edge-map output buffer            2 words
 ================================  ======================================
 
@@ -332,9 +339,10 @@ frame. A pair further apart than 254 rows is never measured.
 3.11 Records
 ------------
 
-Every out-of-limit measurement gives one 32-bit record. A marker record with
-the frame and row goes ahead of the first measurement record of each row, so
-that a row without out-of-limit measurements sends nothing.
+Every out-of-limit measurement inside the column window gives one 32-bit
+record. A marker record with the frame and row goes ahead of the first
+measurement record of each row, so that a row without out-of-limit
+measurements inside the window sends nothing.
 
 Measurement record:
 
@@ -366,20 +374,65 @@ every pair that it reports. Within one map word, the marker (if due) comes first
 in increasing x. A pixel's edge has one axis, so it closes at most one pair.
 A map word therefore gives at most five records.
 
+The column window was added in release 1.2. It is set by ``COL_FIRST`` and
+``COL_LAST`` of the frame's copy of ``COLUMN_WINDOW`` (section 4). A
+measurement lies inside the window when its column field x, the column of
+the second edge, satisfies COL_FIRST <= x <= COL_LAST. With COL_FIRST greater
+than COL_LAST no measurement lies inside, and the frame sends no record. The
+window acts on the records alone. The edge map, the pairing and the open-edge
+table do not depend on it, and a measurement outside the window is dropped
+before the record FIFO, so it takes no place there. ``RECORD_COUNT`` counts
+the measurement records written to the FIFO, which leaves out the markers and
+every measurement outside the window. The reset value covers every column, and
+with it every map word and record equals that of release 1.1.
+
+In the pairing unit, stage 1 takes the map word and its open-edge entries,
+stages 2 to 5 compute the distance and W, the limit check reads stage 5, and
+stage 6 holds the records on their way into the FIFO. The working window
+(``column_first``, ``column_last``) loads with the working limits, when a
+frame's first word enters stage 5. As each word enters stage 5, a group counter
+gives its group g, and a flag for each lane i (``in_window``) registers the
+compare of the lane's column 4g + i with the window in use. For a frame's first word the
+compare takes the snapshot's window, because the working window loads at that
+same edge. At stage 5 the flag gates the lane's out-of-limit result
+(``outside``), and the marker, the record count and the FIFO writes follow
+from the gated result unchanged. The record path therefore gains no logic
+depth.
+
 4 Settings
 ==========
 
-The grey threshold T, the magnitude threshold TM and the four limits are
-written through AXI4-Lite at any time. Each unit uses one consistent set of
-values for a whole frame. The set is copied from the registers at the clock
-edge that accepts a frame's first group, and each unit loads that copy when
-the frame's first group reaches it. A write that updates a register at the
-same edge as the copy is taken is not included. The values in use therefore
-change only at frame boundaries, and a frame's last two rows, which are
-processed while the next frame enters, still use their own frame's values.
-This holds for frames of every height. The first group of a frame of one or
-two rows reaches the units after one or two later frames have started, and
-the frame is still processed with its own copy.
+The grey threshold T, the magnitude threshold TM, the four limits and, from
+release 1.2, the column window are written through AXI4-Lite at any time.
+Each unit uses one consistent set of values for a whole frame. The set is
+copied from the registers at the clock edge that accepts a frame's first
+group, and each unit loads that copy when the frame's first group reaches it.
+The pairing unit loads the window together with the limits. A write that
+updates a register at the same edge as the copy is taken is not included. The
+values in use therefore change only at frame boundaries, and a frame's last
+two rows, which are processed while the next frame enters, still use their own
+frame's values.
+
+This holds for frames of every height. The copies wait in a queue of three in
+the ``clk`` domain until their frame's first group reaches the units. The
+first group of a frame of one or two rows reaches them after one or two later
+frames have started, and the frame is still processed with its own copy.
+
+A reset of ``clk`` alone empties the queue with the pipeline, and sets the
+values in use to the registers' reset values, which for the window is every
+column (COL_FIRST 0, COL_LAST 1023). They stay so until the first frame after
+the reset loads its own copy, which is taken from the registers at its first
+group. The registers keep their values.
+
+A reset of ``axi_clk`` alone returns the registers, ``COLUMN_WINDOW`` among
+them, to their reset values. The copies already taken are kept, so every frame
+accepted before the reset is processed with its own values. The first frame
+accepted after the reset uses the reset values, every column for the window,
+unless a register is written before its first group.
+
+A flush changes no register and no copy. The frames ahead of it are completed
+with their own values, and the frame that starts after the flush takes its
+copy at its first group.
 
 5 Flow control
 ==============
@@ -408,8 +461,9 @@ left to issue. It holds every stage upstream of issue and the pixel input.
 The channel accepts one group per cycle while the following conditions hold:
 
 * no group has more than P candidates;
-* out-of-limit measurements average at most one per group, with bursts no
-  larger than the record FIFO's free space (markers count as records);
+* out-of-limit measurements inside the column window average at most one per
+  group, with bursts no larger than the record FIFO's free space (markers
+  count as records);
 * ``edge_ready`` and ``rec_ready`` are high.
 
 A group with c > P candidates costs ceil(c/P) - 1 extra cycles. A horizontal
@@ -436,14 +490,13 @@ the synchronizers are bypassed.
 
 A reset of ``clk`` alone empties the pipeline, cancels a flush, clears the
 counters and the status bits, and drops ``pix_ready``, ``edge_valid`` and
-``rec_valid``. The registers keep their values. The values in use are set to
-the registers' reset values, until the first frame after the reset loads its
-own copy.
+``rec_valid``. The registers keep their values, and the values in use return
+to the reset values (section 4).
 
 A reset of ``axi_clk`` alone returns the registers to their reset values and
 drops every AXI4-Lite ready and valid output. The values in use stay in
-``clk``-domain copies until the next frame's copy reaches each unit. A write or
-read that was in progress is lost.
+``clk``-domain copies until the next frame's copy reaches each unit (section
+4). A write or read that was in progress is lost.
 
 The modes are ``func`` and ``shift``. In ``shift`` the tester drives both clock
 ports in phase at 25 MHz, with ``test_mode`` and ``scan_en`` at 1. Every flip-flop
