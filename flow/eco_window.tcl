@@ -1,0 +1,914 @@
+# ============================================================================
+# eco_window.tcl: column window patched into the routed layout
+# ============================================================================
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(ECO_INPUT) 6_final.sdc
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set dbu   [$block getDbUnitsPerMicron]
+set log   [open $::env(REPORTS_DIR)/eco_window_cells.txt w]
+puts $log [format "%-10s %-26s %s" action master instance]
+
+proc ::log_cell {action inst {master ""}} {
+  if {$master eq ""} {
+    set master [[$inst getMaster] getName]
+  }
+  puts $::eco_log [format "%-10s %-26s %s" $action $master [$inst getName]]
+}
+set ::eco_log $log
+
+# ----------------------------------------------------------------------------
+# Layout before the patch
+# ----------------------------------------------------------------------------
+
+proc inst_state {inst} {
+  return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+remove_fillers
+
+set cells_file $::env(RESULTS_DIR)/eco_window_start_cells.txt
+set handle [open $cells_file w]
+foreach inst [$block getInsts] {
+  set ::initial([$inst getName]) [inst_state $inst]
+  puts $handle "[string map {\\ {}} [$inst getName]] [[$inst getMaster] getName]"
+}
+close $handle
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set connected([$net getName]) [net_pins $net]
+}
+
+# ----------------------------------------------------------------------------
+# Patch from the two syntheses
+# ----------------------------------------------------------------------------
+
+set patch_file $::env(RESULTS_DIR)/eco_window_patch.txt
+set libs [concat $::env(LIB_FILES) $::env(ADDITIONAL_LIBS)]
+puts [exec python3 [file join [file dirname [info script]] eco_patch.py] \
+  $::env(ECO_OLD_NETLIST) $::env(ECO_NEW_NETLIST) $cells_file $patch_file {*}[lsort -unique $libs]]
+
+# Masters of the layout for those of synthesis: every register is a scan
+# flip-flop
+proc layout_master {type} {
+  if {[regexp {^sg13g2_dfrbpq_(\d+)$} $type -> drive]} {
+    set type sg13g2_sdfrbpq_$drive
+  }
+  set master [[ord::get_db] findMaster $type]
+  if {$master eq "NULL"} {
+    utl::error FLW 970 "no master $type"
+  }
+  return $master
+}
+
+proc find_iterm {inst pin index} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} {
+    set iterm [$inst findITerm "$pin\[$index\]"]
+  }
+  if {$iterm eq "NULL"} {
+    utl::error FLW 971 "no pin $pin ($index) on [$inst getName]"
+  }
+  return $iterm
+}
+
+# The database keeps the brackets of escaped names behind a backslash.
+proc db_name {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
+
+proc plain_name {name} {
+  return [string map {\\ {}} $name]
+}
+
+proc find_inst {name} {
+  set inst [[ord::get_db_block] findInst [db_name $name]]
+  if {$inst eq "NULL"} {
+    utl::error FLW 972 "no instance $name"
+  }
+  return $inst
+}
+
+set ::tie_count 0
+set ::net_count 0
+set ::deferred {}
+
+proc new_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  if {$net eq "NULL"} {
+    utl::error FLW 973 "net $name exists"
+  }
+  return $net
+}
+
+# A net of the layout or of the patch. Ties are made for each pin, as the
+# flow's tie repair leaves them.
+proc reference_net {words} {
+  set block [ord::get_db_block]
+  switch [lindex $words 0] {
+    net {
+      return [$block findNet [lindex $words 1]]
+    }
+    pin {
+      lassign $words - name pin index
+      set iterm [find_iterm [find_inst $name] $pin $index]
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        set net [new_net "eco_window_q_[incr ::net_count]"]
+        $iterm connect $net
+      }
+      return $net
+    }
+    port {
+      lassign $words - name index width
+      set port [expr {$width > 1 ? "$name\[$index\]" : $name}]
+      set bterm [$block findBTerm $port]
+      if {$bterm eq "NULL"} {
+        utl::error FLW 974 "no port $port"
+      }
+      return [$bterm getNet]
+    }
+    const {
+      set value [lindex $words 1]
+      set master [layout_master [expr {$value eq "1" ? "sg13g2_tiehi" : "sg13g2_tielo"}]]
+      set tie [odb::dbInst_create $block $master "eco_window_tie_$::tie_count"]
+      set net [new_net "eco_window_tie_net_$::tie_count"]
+      [$tie findITerm [expr {$value eq "1" ? "L_HI" : "L_LO"}]] connect $net
+      ::log_cell added $tie
+      incr ::tie_count
+      return $net
+    }
+  }
+  utl::error FLW 975 "unknown reference $words"
+}
+
+# Nets that the patch disconnects, for the sweep of dead logic
+set ::released {}
+
+proc connect_pin {iterm net} {
+  set old [$iterm getNet]
+  if {$old ne "NULL"} {
+    lappend ::released $old
+    $iterm disconnect
+  }
+  $iterm connect $net
+}
+
+set new_leaves {}
+set new_gates {}
+set clock_of [dict create]
+set patch [open $patch_file r]
+while {[gets $patch line] >= 0} {
+  if {[string match "#*" $line]} continue
+  set words [split $line]
+  switch [lindex $words 0] {
+    leaf {
+      lassign $words - name type
+      set inst [odb::dbInst_create $block [layout_master $type] [db_name $name]]
+      ::log_cell added $inst
+      lappend new_leaves $inst
+    }
+    gate {
+      lassign $words - name type pin net_name
+      set inst [odb::dbInst_create $block [layout_master $type] $name]
+      [$inst findITerm $pin] connect [new_net $net_name]
+      ::log_cell added $inst
+      lappend new_gates $inst
+    }
+    input {
+      set iterm [[find_inst [lindex $words 1]] findITerm [lindex $words 2]]
+      set ref [lrange $words 3 end]
+      set net [reference_net $ref]
+      $iterm connect $net
+      if {[lindex $ref 0] in {pin port}} {
+        lappend ::deferred [list $iterm $net]
+      }
+    }
+    clock {
+      lassign $words - name pin kind source
+      dict set clock_of $name [list $pin $kind $source]
+    }
+    endpoint {
+      lassign $words - name pin index
+      set iterm [find_iterm [find_inst $name] $pin $index]
+      set ref [lrange $words 4 end]
+      # High-fanout nets of the layout are buffer trees: a new load takes the
+      # tree net nearest to it once it is placed.
+      set net [reference_net $ref]
+      connect_pin $iterm $net
+      if {[lindex $ref 0] in {pin port}} {
+        lappend ::deferred [list $iterm $net]
+      }
+    }
+    output {
+      lassign $words - name index width
+      set port [expr {$width > 1 ? "$name\[$index\]" : $name}]
+      set driver [[[$block findBTerm $port] getNet] getFirstOutput]
+      if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} {
+        utl::error FLW 976 "output $port has no port buffer to take its new cone"
+      }
+      connect_pin [[$driver getInst] findITerm A] [reference_net [lrange $words 4 end]]
+    }
+    drives {
+    }
+    default {
+      utl::error FLW 977 "unknown patch line: $line"
+    }
+  }
+}
+close $patch
+utl::info FLW 978 "patch: [llength $new_leaves] registers and gates, [llength $new_gates] logic cells, $::tie_count ties"
+
+# ----------------------------------------------------------------------------
+# First places of the new cells
+# ----------------------------------------------------------------------------
+
+# Each new cell goes to the mean of the nets it joins, a net counting at the
+# mean of its other pins, so that clusters of new cells settle between the
+# cells they talk to. Reset, scan and clock pins do not pull.
+set new_cells [concat $new_leaves $new_gates]
+foreach inst [$block getInsts] {
+  if {[string match eco_window_tie_* [$inst getName]]} {
+    lappend new_cells $inst
+  }
+}
+set placed [dict create]
+foreach inst $new_cells {
+  dict set placed [$inst getName] 0
+}
+
+proc pin_xy {iterm} {
+  set inst [$iterm getInst]
+  if {[dict exists $::placed [$inst getName]]} {
+    if {![dict get $::placed [$inst getName]]} {
+      return {}
+    }
+    return [dict get $::position [$inst getName]]
+  }
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set ::placed $placed
+set ::position [dict create]
+set core [$block getCoreArea]
+for {set pass 0} {$pass < 12} {incr pass} {
+  foreach inst $new_cells {
+    set sx 0.0
+    set sy 0.0
+    set count 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      if {[[$iterm getMTerm] getName] in {RESET_B SCE SCD CLK}} continue
+      set nx 0.0
+      set ny 0.0
+      set pins 0
+      foreach other [$net getITerms] {
+        if {[$other getInst] eq $inst} continue
+        set xy [pin_xy $other]
+        if {[llength $xy] == 0} continue
+        set nx [expr {$nx + [lindex $xy 0]}]
+        set ny [expr {$ny + [lindex $xy 1]}]
+        incr pins
+      }
+      if {$pins > 0} {
+        set sx [expr {$sx + $nx / $pins}]
+        set sy [expr {$sy + $ny / $pins}]
+        incr count
+      }
+    }
+    if {$count > 0} {
+      dict set ::position [$inst getName] [list [expr {round($sx / $count)}] [expr {round($sy / $count)}]]
+      dict set ::placed [$inst getName] 1
+    }
+  }
+}
+foreach inst $new_cells {
+  if {![dict get $::placed [$inst getName]]} {
+    utl::error FLW 980 "new cell [$inst getName] has no placed neighbour"
+  }
+  lassign [dict get $::position [$inst getName]] x y
+  set master [$inst getMaster]
+  set x [expr {min(max($x - [$master getWidth] / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max($y - [$master getHeight] / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+# ----------------------------------------------------------------------------
+# Loads on buffer trees
+# ----------------------------------------------------------------------------
+
+# Every net below the root net through buffers carries the same signal; the
+# load takes the one with the pin nearest to it.
+proc tree_nets {root} {
+  set nets [list $root]
+  set index 0
+  while {$index < [llength $nets]} {
+    set net [lindex $nets $index]
+    incr index
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {![regexp {^sg13g2_buf_\d+$} [[$inst getMaster] getName]]} continue
+      set output [$inst findITerm X]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend nets [$output getNet]
+      }
+    }
+  }
+  return $nets
+}
+
+# A tree net takes at most four new loads, so that a cluster of new
+# registers does not load one reset or shift-enable net.
+set ::added_loads [dict create]
+set ::tree_cache  [dict create]
+
+proc nearest_tree_net {root here} {
+  if {![dict exists $::tree_cache $root]} {
+    dict set ::tree_cache $root [tree_nets $root]
+  }
+  set candidates {}
+  foreach net [dict get $::tree_cache $root] {
+    set nearest 1e18
+    foreach other [$net getITerms] {
+      if {![$other isInputSignal] || ![info exists ::initial([[$other getInst] getName])]} continue
+      set nearest [expr {min($nearest, [distance $here [pin_xy $other]])}]
+    }
+    lappend candidates [list $nearest $net]
+  }
+  foreach candidate [lsort -real -index 0 $candidates] {
+    set net [lindex $candidate 1]
+    if {[llength $candidates] == 1 || ![dict exists $::added_loads $net] || [dict get $::added_loads $net] < 4} {
+      dict incr ::added_loads $net
+      return $net
+    }
+  }
+  return $root
+}
+
+foreach item $::deferred {
+  lassign $item iterm root
+  set best [nearest_tree_net $root [centre [$iterm getInst]]]
+  if {$best ne $root} {
+    $iterm disconnect
+    $iterm connect $best
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Dead logic
+# ----------------------------------------------------------------------------
+
+# A cell of the old cones is removed once its output drives nothing, and so
+# on back through its inputs. Registers, macros, clock cells and cells the
+# flow keeps (dont_touch) stay.
+proc is_logic {inst} {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$inst isDoNotTouch]} {
+    return 0
+  }
+  set name [$master getName]
+  if {[regexp {sg13g2_(s?df|dl[lh]|.*lgcp|antenna|fill|decap)} $name]} {
+    return 0
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc has_loads {net} {
+  if {[llength [$net getBTerms]] > 0} {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+set removed_count 0
+set work $::released
+while {[llength $work] > 0} {
+  set net [lindex $work 0]
+  set work [lrange $work 1 end]
+  if {[has_loads $net]} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} continue
+  set inst [$driver getInst]
+  if {![is_logic $inst]} continue
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend inputs [$iterm getNet]
+    }
+  }
+  ::log_cell removed $inst
+  odb::dbInst_destroy $inst
+  incr removed_count
+  if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    odb::dbNet_destroy $net
+  }
+  foreach input $inputs {
+    if {[lsearch -exact $work $input] < 0} {
+      lappend work $input
+    }
+  }
+}
+utl::info FLW 979 "$removed_count cells of the old cones removed"
+
+# ----------------------------------------------------------------------------
+# Clock branches of the new registers
+# ----------------------------------------------------------------------------
+
+# Each register hangs from a leaf of its gate with fewer than eight
+# registers, else from a new leaf under a driver of that gate with fewer
+# than eight leaves, else from a new part: a copy of the gate with the same
+# enable and test inputs, its own driver and its own leaf (specification
+# section 8.5).
+set leaf_limit   8
+set driver_limit 8
+set clock_nets_changed [dict create]
+set ::clock_cell_count 0
+
+proc mangled {name} {
+  return [string map {/ _ . _ \\ {} [ _ ] _} $name]
+}
+
+proc clock_cell {master name xy} {
+  set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+  lassign $xy x y
+  $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [expr {$y - [[$inst getMaster] getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+  ::log_cell added $inst
+  return $inst
+}
+
+proc clock_net {name} {
+  set net [new_net $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+# The clock port above a clock pin, through the tree's buffers and gates
+proc clock_port {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]] > 0} {
+      return [[lindex [$net getBTerms] 0] getName]
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm CLK]
+    }
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+# Roots of a gate: the gate and its copies
+proc gate_roots {gate} {
+  set roots [list $gate]
+  set prefix "[mangled [$gate getName]]_part"
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match "$prefix*" [$inst getName]]} {
+      lappend roots $inst
+    }
+  }
+  return $roots
+}
+
+proc root_output {root} {
+  set output [$root findITerm GCLK]
+  if {$output eq "NULL"} {
+    set output [$root findITerm X]
+  }
+  return $output
+}
+
+# Drivers under a root, and leaves under a driver
+proc loads_of {net pattern} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match $pattern [[[$iterm getInst] getMaster] getName]]} {
+      lappend loads [$iterm getInst]
+    }
+  }
+  return $loads
+}
+
+proc register_count {leaf} {
+  return [llength [loads_of [[$leaf findITerm X] getNet] sg13g2_sdf*]]
+}
+
+# New gates take the clock net of the nearest gate of their clock port
+foreach gate $new_leaves {
+  if {[$gate findITerm GCLK] eq "NULL"} continue
+  lassign [dict get $clock_of [plain_name [$gate getName]]] pin kind source
+  if {$kind ne "port"} {
+    utl::error FLW 981 "gate [$gate getName] is clocked from a gate"
+  }
+  set here [centre $gate]
+  set best ""
+  foreach inst [$block getInsts] {
+    if {[lsearch -exact $new_leaves $inst] >= 0} continue
+    if {![string match sg13g2_*lgcp* [[$inst getMaster] getName]]} continue
+    if {[clock_port [$inst findITerm CLK]] ne $source} continue
+    set gap [distance $here [centre $inst]]
+    if {$best eq "" || $gap < $best_distance} {
+      set best $inst
+      set best_distance $gap
+    }
+  }
+  if {$best eq ""} {
+    utl::error FLW 982 "no gate on $source for [$gate getName]"
+  }
+  set trunk_net [[$best findITerm CLK] getNet]
+  [$gate findITerm CLK] connect $trunk_net
+  dict set clock_nets_changed [$trunk_net getName] 1
+  set name [mangled [$gate getName]]
+  set root_net [clock_net ${name}_root0]
+  [$gate findITerm GCLK] connect $root_net
+  set driver [clock_cell sg13g2_buf_4 ${name}_driver0 $here]
+  [$driver findITerm A] connect $root_net
+  [$driver findITerm X] connect [clock_net ${name}_branch0]
+}
+
+proc new_leaf {driver xy} {
+  set index $::clock_cell_count
+  incr ::clock_cell_count
+  set leaf [clock_cell sg13g2_buf_2 clkleaf_eco_$index $xy]
+  [$leaf findITerm A] connect [[$driver findITerm X] getNet]
+  [$leaf findITerm X] connect [clock_net clkleaf_eco_net_$index]
+  return $leaf
+}
+
+foreach register [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $new_leaves] {
+  if {[$register findITerm GCLK] ne "NULL"} continue
+  lassign [dict get $clock_of [plain_name [$register getName]]] pin kind source
+  if {$kind eq "gate"} {
+    set roots [gate_roots [find_inst $source]]
+  } else {
+    set roots {}
+    foreach inst [$block getInsts] {
+      if {[regexp "^${source}_free\\d+\$" [$inst getName]]} {
+        lappend roots $inst
+      }
+    }
+  }
+  set here [centre $register]
+  set leaf ""
+  set leaf_distance 1e18
+  set driver ""
+  set driver_distance 1e18
+  foreach root $roots {
+    foreach candidate [loads_of [[root_output $root] getNet] sg13g2_buf_4] {
+      set leaves [loads_of [[$candidate findITerm X] getNet] sg13g2_buf_2]
+      foreach existing $leaves {
+        set gap [distance $here [centre $existing]]
+        if {[register_count $existing] < $leaf_limit && $gap < $leaf_distance} {
+          set leaf $existing
+          set leaf_distance $gap
+        }
+      }
+      set gap [distance $here [centre $candidate]]
+      if {[llength $leaves] < $driver_limit && $gap < $driver_distance} {
+        set driver $candidate
+        set driver_distance $gap
+      }
+    }
+  }
+  # A leaf more than 120 um away is not taken while a driver can take a
+  # leaf of its own, to keep leaf nets short.
+  if {$leaf ne "" && ($leaf_distance <= 120 * $dbu || $driver eq "")} {
+  } elseif {$driver ne ""} {
+    set leaf [new_leaf $driver $here]
+  } else {
+    set gate [lindex $roots 0]
+    set name "[mangled [$gate getName]]_part[llength $roots]"
+    set copy [clock_cell [[$gate getMaster] getName] $name $here]
+    foreach iterm [$gate getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} continue
+      if {$iterm eq [root_output $gate]} continue
+      [$copy findITerm [[$iterm getMTerm] getName]] connect $net
+    }
+    set root_net [clock_net ${name}_root]
+    [root_output $copy] connect $root_net
+    set driver [clock_cell sg13g2_buf_4 ${name}_driver $here]
+    [$driver findITerm A] connect $root_net
+    [$driver findITerm X] connect [clock_net ${name}_branch]
+    set leaf [new_leaf $driver $here]
+  }
+  set leaf_net [[$leaf findITerm X] getNet]
+  [$register findITerm $pin] connect $leaf_net
+  dict set clock_nets_changed [$leaf_net getName] 1
+}
+
+# New leaves go to the middle of their registers, new drivers to the middle
+# of their leaves, and new gates beside their drivers.
+proc to_middle {inst output} {
+  set sx 0
+  set sy 0
+  set loads [loads_of [[$inst findITerm $output] getNet] *]
+  foreach load $loads {
+    lassign [centre $load] x y
+    incr sx $x
+    incr sy $y
+  }
+  if {[llength $loads] > 0} {
+    set master [$inst getMaster]
+    $inst setLocation [expr {$sx / [llength $loads] - [$master getWidth] / 2}] \
+      [expr {$sy / [llength $loads] - [$master getHeight] / 2}]
+  }
+}
+
+foreach pattern {clkleaf_eco_* *_driver* *} output {X X GCLK} {
+  foreach inst [$block getInsts] {
+    if {[info exists ::initial([$inst getName])] || ![string match $pattern [$inst getName]]} continue
+    if {[$inst findITerm $output] eq "NULL"} continue
+    if {$output eq "GCLK" || [[$inst findITerm $output] getNet] eq "NULL"} {
+      if {$output ne "GCLK"} continue
+    }
+    if {[[[$inst findITerm $output] getNet] getSigType] ne "CLOCK"} continue
+    to_middle $inst $output
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+# A new flip-flop shifts in just ahead of the nearest flip-flop of a chain of
+# its clock, which takes the shift enable and the scan input it had. Each
+# chain of a clock takes an equal share of the new flip-flops.
+set report [open $::env(ECO_CHAINS_IN) r]
+gets $report
+set chains [dict create]
+while {[gets $report line] >= 0} {
+  lassign $line chain position clock cell name
+  dict lappend chains $chain [string map {\\ {}} $name]
+  set chain_clock($chain) $clock
+}
+close $report
+
+set new_flops [dict create]
+foreach register $new_leaves {
+  if {[$register findITerm SCD] eq "NULL"} continue
+  lassign [dict get $clock_of [plain_name [$register getName]]] pin kind source
+  if {$kind eq "gate"} {
+    set source [clock_port [[find_inst $source] findITerm CLK]]
+  }
+  dict lappend new_flops $source $register
+}
+
+# Shift enable from the port through its buffer tree
+set enable_root [[$block findBTerm scan_en] getNet]
+
+dict for {clock registers} $new_flops {
+  set members {}
+  foreach chain [dict keys $chains] {
+    if {$chain_clock($chain) eq $clock} {
+      lappend members $chain
+    }
+  }
+  if {[llength $members] == 0} {
+    utl::error FLW 983 "no chain on $clock"
+  }
+  set quota [expr {([llength $registers] + [llength $members] - 1) / [llength $members]}]
+  foreach chain $members {
+    set taken($chain) 0
+  }
+  foreach register [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $registers] {
+    set here [centre $register]
+    set best ""
+    foreach chain $members {
+      if {$taken($chain) >= $quota} continue
+      foreach name [dict get $chains $chain] {
+        set inst [$block findInst [db_name $name]]
+        if {$inst eq "NULL" || [lsearch -exact $new_leaves $inst] >= 0} continue
+        set gap [distance $here [centre $inst]]
+        if {$best eq "" || $gap < $best_distance} {
+          set best $inst
+          set best_chain $chain
+          set best_distance $gap
+        }
+      }
+    }
+    set next_input [$best findITerm SCD]
+    [$register findITerm SCD] connect [$next_input getNet]
+    [$register findITerm SCE] connect [nearest_tree_net $enable_root $here]
+    $next_input disconnect
+    $next_input connect [[$register findITerm Q] getNet]
+    set order [dict get $chains $best_chain]
+    set position [lsearch -exact $order [plain_name [$best getName]]]
+    dict set chains $best_chain [linsert $order $position [plain_name [$register getName]]]
+    incr taken($best_chain)
+  }
+}
+
+set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
+puts $report [format "%-6s %-9s %-8s %-16s %s" chain position clock cell instance]
+foreach chain [lsort -integer [dict keys $chains]] {
+  set position 0
+  foreach name [dict get $chains $chain] {
+    set inst [find_inst $name]
+    puts $report [format "%-6d %-9d %-8s %-16s %s" $chain $position $chain_clock($chain) [[$inst getMaster] getName] [$inst getName]]
+    incr position
+  }
+  utl::info FLW 984 "chain $chain on $chain_clock($chain): $position flops"
+}
+close $report
+
+# ----------------------------------------------------------------------------
+# Legalization of the new cells
+# ----------------------------------------------------------------------------
+
+global_connect
+set locked {}
+foreach inst [$block getInsts] {
+  if {[info exists ::initial([$inst getName])] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+
+# ----------------------------------------------------------------------------
+# Log of cells and clock nets
+# ----------------------------------------------------------------------------
+
+set moved 0
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![info exists ::initial($name)]} continue
+  set state [inst_state $inst]
+  if {[lindex $state 0] ne [lindex $::initial($name) 0]} {
+    ::log_cell resized $inst
+    incr resized
+  } elseif {$state ne $::initial($name)} {
+    ::log_cell moved $inst
+    incr moved
+  }
+}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} continue
+  set name [$net getName]
+  if {![info exists connected($name)] || $connected($name) ne [net_pins $net]} {
+    dict set clock_nets_changed $name 1
+  }
+}
+foreach name [lsort [dict keys $clock_nets_changed]] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} continue
+  puts $log [format "%-10s %-26s %s" clock_net "[llength [$net getITerms]] pins" $name]
+}
+close $log
+utl::info FLW 985 "$moved start cells moved, $resized resized, [dict size $clock_nets_changed] clock nets changed"
+if {$moved > 0 || $resized > 0} {
+  utl::error FLW 986 "the patch moved or resized start cells"
+}
+
+# ----------------------------------------------------------------------------
+# Repair on placement parasitics
+# ----------------------------------------------------------------------------
+
+# The new cones come from a synthesis that never saw the layout, and their
+# cells start at the smallest drive, so slew and setup are repaired here,
+# with every start cell in place, before the first route.
+set ::start [dict create]
+set handle [open $cells_file]
+while {[gets $handle line] >= 0} {
+  dict set ::start [lindex $line 0] 1
+}
+close $handle
+foreach inst [$block getInsts] {
+  set ::before([$inst getName]) [inst_state $inst]
+}
+
+set ::clock_tree_built 1
+source $::env(CHANNEL_SDC)
+set_propagated_clock [all_clocks]
+set_max_transition 1.0 [current_design]
+if {[env_var_exists_and_non_empty DONT_USE_CELLS]} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+estimate_parasitics -placement
+report_worst_slack -max -digits 3
+report_tns -digits 3
+report_worst_slack -min -digits 3
+
+source [file join [file dirname [info script]] frozen_repair.tcl]
+frozen_repair $::env(REPORTS_DIR)/eco_window_repair.txt
+estimate_parasitics -placement
+report_worst_slack -max -digits 3
+report_tns -digits 3
+report_worst_slack -min -digits 3
+
+# ----------------------------------------------------------------------------
+# Routing of the touched nets
+# ----------------------------------------------------------------------------
+
+# A net is routed again when its pins changed, or when a cell on it moved or
+# changed master.
+set changed {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  set touched [expr {![info exists connected($name)] || $connected($name) ne [net_pins $net]}]
+  foreach iterm [$net getITerms] {
+    set inst_name [[$iterm getInst] getName]
+    if {![info exists ::initial($inst_name)] || $::initial($inst_name) ne [inst_state [$iterm getInst]]} {
+      set touched 1
+    }
+  }
+  if {$touched} {
+    lappend changed $net
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+utl::info FLW 987 "[llength $changed] nets to route"
+
+# The global router routes only the nets without wires, and the detailed
+# router keeps the stored wires of the others. Inside an incremental global
+# route, the end of the route crashed on the cells and nets that the sweep
+# destroys (signal 11 in GlobalRouter::updateDirtyRoutes).
+source $::env(FASTROUTE_TCL)
+global_route {*}$::env(GLOBAL_ROUTE_ARGS) -congestion_report_file $::env(REPORTS_DIR)/eco_window_congestion.rpt
+
+set route_args {}
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args OR_SEED -or_seed 1
+append_env_var route_args OR_K -or_k 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+lappend route_args -verbose 1 -output_drc $::env(REPORTS_DIR)/eco_window_drc.rpt
+detailed_route {*}$route_args
+
+set violations [check_antennas]
+for {set round 0} {$round < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT) && $violations > 0} {incr round} {
+  repair_antennas
+  detailed_route {*}$route_args
+  set antenna_before $violations
+  set violations [check_antennas]
+  if {$violations >= $antenna_before} {
+    utl::warn FLW 955 "antenna repair left $violations nets, as many as before its round"
+    break
+  }
+}
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+if {![design_is_routed]} {
+  error "ECO: the design has unrouted nets"
+}
+orfs_write_db $::env(RESULTS_DIR)/$::env(ECO_OUTPUT)
