@@ -5,8 +5,9 @@
 """Usage: design_json.py COPY > DESIGN.json
 
 Prints COPY/design.json with its source, bench, case and model paths taken
-from the project's root, where sign-off reads them. The specification and the
-flow stay those of the checkout.
+from the project's root, where sign-off reads them, and with every bench run
+pointed at the copy's cases. The specification and the flow stay those of
+the checkout.
 """
 
 import json
@@ -28,6 +29,7 @@ def main():
     bench = design["bench"]
     for key in ("files", "inc", "data"):
         bench[key] = [moved(path) for path in bench[key]]
+    bench["plusargs"] = [f"{arguments} +cases={moved('tests/cases')}/" for arguments in bench["plusargs"]]
     design["model"] = moved(design["model"])
     json.dump(design, sys.stdout, indent=2)
     print()
