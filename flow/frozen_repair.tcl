@@ -10,43 +10,26 @@ proc is_start {inst} {
   return [dict exists $::start [string map {\\ {}} [$inst getName]]]
 }
 
-proc frozen_repair {log_path} {
-  set block [ord::get_db_block]
-  set log [open $log_path w]
-  puts $log [format "%-10s %-26s %s" action master instance]
-
-  # No cell of the layout is removed, so the resizer keeps every buffer, the
-  # axi_clk balance chain among them.
-  repair_design_helper
-
-  set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
-  if {$setup_slack < 0} {
-    repair_timing_helper -setup -skip_buffer_removal
-  } else {
-    utl::info FLW 990 [format "setup met at %+.3f ns, no setup repair" $setup_slack]
-  }
-
-  set_dont_use [get_lib_cells sg13g2_dlygate*]
-  repair_timing_helper -hold -skip_buffer_removal
-
-  # A start cell that the repair gave a wider master keeps it only where the
-  # wider cell fits the free sites beside it; otherwise the old master returns.
+# Start cells that changed master: kept where the new master fits the free
+# sites beside them, reverted otherwise. Returns the count kept and the cells
+# reverted; a removed start cell stops the stage.
+proc keep_sites {block log} {
   set rows [dict create]
   foreach inst [$block getInsts] {
     set box [$inst getBBox]
     dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
   }
-
   set kept 0
-  set reverted 0
+  set reverted {}
   set missing {}
   foreach name [array names ::before] {
     set inst [$block findInst $name]
     if {$inst eq "NULL"} {
       if {[dict exists $::start [string map {\\ {}} $name]]} {
         lappend missing $name
-      } else {
+      } elseif {![info exists ::logged_removal($name)]} {
         puts $log [format "%-10s %-26s %s" removed [lindex $::before($name) 0] $name]
+        set ::logged_removal($name) 1
       }
       continue
     }
@@ -64,17 +47,65 @@ proc frozen_repair {log_path} {
       }
     }
     if {$fits} {
-      puts $log [format "%-10s %-26s %s" resized $master $name]
-      incr kept
+      if {![info exists ::logged_size($name)] || $::logged_size($name) ne $master} {
+        puts $log [format "%-10s %-26s %s" resized $master $name]
+        set ::logged_size($name) $master
+        incr kept
+      }
     } else {
       $inst swapMaster [[ord::get_db] findMaster $old_master]
       puts $log [format "%-10s %-26s %s" reverted $old_master $name]
-      incr reverted
+      lappend reverted $inst
     }
   }
   if {[llength $missing] > 0} {
     close $log
     utl::error FLW 991 "the repair removed start cells: $missing"
+  }
+  return [list $kept $reverted]
+}
+
+proc frozen_repair {log_path} {
+  set block [ord::get_db_block]
+  set log [open $log_path w]
+  puts $log [format "%-10s %-26s %s" action master instance]
+
+  # No cell of the layout is removed, so the resizer keeps every buffer, the
+  # axi_clk balance chain among them.
+  repair_design_helper
+
+  # A start cell that the repair gave a wider master keeps it only where the
+  # wider cell fits the free sites beside it; otherwise the old master returns
+  # and the cell is kept from the next pass, which must then find another
+  # move. In the first trial on run r23's layout, 11 of 22 sizings of start
+  # cells did not fit, and their reversal took setup from +0.107 to -0.719 ns.
+  set kept 0
+  set reverted 0
+  set held {}
+  for {set pass 0} {$pass < 4} {incr pass} {
+    set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+    if {$setup_slack < 0} {
+      repair_timing_helper -setup -skip_buffer_removal
+    } else {
+      utl::info FLW 990 [format "setup met at %+.3f ns, no setup repair" $setup_slack]
+    }
+    lassign [keep_sites $block $log] pass_kept pass_reverted
+    incr kept $pass_kept
+    incr reverted [llength $pass_reverted]
+    if {[llength $pass_reverted] == 0} break
+    foreach inst $pass_reverted {
+      $inst setDoNotTouch 1
+      lappend held $inst
+    }
+  }
+
+  set_dont_use [get_lib_cells sg13g2_dlygate*]
+  repair_timing_helper -hold -skip_buffer_removal
+  lassign [keep_sites $block $log] pass_kept pass_reverted
+  incr kept $pass_kept
+  incr reverted [llength $pass_reverted]
+  foreach inst $held {
+    $inst setDoNotTouch 0
   }
   utl::info FLW 992 "$kept start cells resized in place, $reverted sizings reverted"
   global_connect

@@ -98,5 +98,385 @@ max    = 0
 [frozen]
 start  = "$base/results/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = []
+except = [
+  "_44648_",
+  "_44651_",
+  "_44652_",
+  "_44656_",
+  "_44662_",
+  "_44665_",
+  "_44666_",
+  "_44667_",
+  "_44673_",
+  "_44676_",
+  "_44677_",
+  "_44680_",
+  "_44682_",
+  "_44683_",
+  "_44686_",
+  "_44687_",
+  "_44693_",
+  "_44694_",
+  "_44695_",
+  "_44697_",
+  "_44698_",
+  "_44699_",
+  "_44700_",
+  "_44702_",
+  "_44703_",
+  "_44705_",
+  "_44706_",
+  "_44707_",
+  "_44711_",
+  "_44712_",
+  "_44713_",
+  "_44714_",
+  "_44715_",
+  "_44716_",
+  "_44717_",
+  "_44718_",
+  "_44719_",
+  "_44720_",
+  "_44721_",
+  "_44722_",
+  "_44724_",
+  "_44725_",
+  "_44726_",
+  "_44727_",
+  "_44728_",
+  "_44805_",
+  "_44806_",
+  "_44808_",
+  "_44809_",
+  "_44810_",
+  "_44811_",
+  "_44813_",
+  "_44814_",
+  "_44817_",
+  "_44944_",
+  "_44950_",
+  "_44951_",
+  "_44952_",
+  "_44953_",
+  "_44954_",
+  "_44955_",
+  "_44956_",
+  "_44957_",
+  "_44958_",
+  "_44959_",
+  "_44960_",
+  "_44961_",
+  "_44962_",
+  "_44963_",
+  "_44964_",
+  "_44967_",
+  "_44968_",
+  "_44969_",
+  "_44970_",
+  "_44971_",
+  "_44972_",
+  "_44973_",
+  "_44981_",
+  "_44988_",
+  "_44989_",
+  "_44990_",
+  "_44991_",
+  "_44993_",
+  "_44994_",
+  "_44996_",
+  "_44998_",
+  "_44999_",
+  "_45000_",
+  "_45001_",
+  "_45002_",
+  "_45003_",
+  "_45004_",
+  "_45005_",
+  "_45006_",
+  "_45007_",
+  "_45009_",
+  "_45010_",
+  "_45011_",
+  "_45013_",
+  "_45019_",
+  "_45020_",
+  "_45021_",
+  "_45022_",
+  "_45023_",
+  "_45024_",
+  "_45025_",
+  "_45026_",
+  "_45027_",
+  "_45028_",
+  "_45029_",
+  "_45030_",
+  "_45031_",
+  "_45032_",
+  "_45033_",
+  "_45034_",
+  "_45036_",
+  "_45308_",
+  "_45327_",
+  "_45331_",
+  "_45332_",
+  "_45357_",
+  "_45358_",
+  "_45359_",
+  "_45360_",
+  "_45361_",
+  "_45363_",
+  "_45415_",
+  "_45416_",
+  "_45417_",
+  "_45421_",
+  "_45422_",
+  "_45423_",
+  "_45424_",
+  "_45425_",
+  "_45427_",
+  "_45428_",
+  "_45429_",
+  "_45430_",
+  "_45431_",
+  "_45432_",
+  "_45433_",
+  "_45434_",
+  "_45437_",
+  "_45438_",
+  "_45439_",
+  "_45440_",
+  "_45441_",
+  "_45442_",
+  "_45443_",
+  "_45445_",
+  "_45446_",
+  "_45448_",
+  "_45449_",
+  "_45450_",
+  "_45451_",
+  "_45452_",
+  "_45454_",
+  "_45455_",
+  "_45456_",
+  "_45458_",
+  "_45459_",
+  "_45460_",
+  "_45461_",
+  "_45462_",
+  "_45463_",
+  "_45465_",
+  "_45466_",
+  "_45467_",
+  "_45468_",
+  "_45469_",
+  "_45470_",
+  "_45472_",
+  "_45473_",
+  "_45478_",
+  "_45479_",
+  "_45480_",
+  "_45481_",
+  "_46836_",
+  "_46837_",
+  "_46838_",
+  "_46839_",
+  "_46840_",
+  "_46841_",
+  "_46843_",
+  "_46844_",
+  "_46846_",
+  "_46847_",
+  "_46848_",
+  "_46850_",
+  "_46851_",
+  "_46852_",
+  "_46853_",
+  "_71948_",
+  "_74662_",
+  "_75183_",
+  "_75184_",
+  "_75185_",
+  "_75186_",
+  "_75187_",
+  "_75188_",
+  "_75189_",
+  "_75190_",
+  "_75194_",
+  "_75195_",
+  "_75196_",
+  "_75197_",
+  "_75198_",
+  "_75199_",
+  "_75201_",
+  "_75202_",
+  "_75203_",
+  "_75205_",
+  "_75206_",
+  "_75207_",
+  "_75208_",
+  "_75209_",
+  "_75213_",
+  "_75214_",
+  "_75216_",
+  "_75217_",
+  "_75218_",
+  "_75219_",
+  "_75222_",
+  "_75223_",
+  "_75224_",
+  "_75225_",
+  "_75226_",
+  "_75227_",
+  "_75228_",
+  "_75229_",
+  "_75233_",
+  "_75234_",
+  "_75235_",
+  "_75236_",
+  "_75237_",
+  "_75238_",
+  "_75240_",
+  "_75241_",
+  "_75242_",
+  "_75244_",
+  "_75245_",
+  "_75246_",
+  "_75247_",
+  "_75248_",
+  "_75252_",
+  "_75253_",
+  "_75254_",
+  "_75256_",
+  "_75257_",
+  "_75258_",
+  "_75262_",
+  "_75263_",
+  "_75264_",
+  "_75265_",
+  "_75266_",
+  "_75267_",
+  "_75268_",
+  "_75272_",
+  "_75273_",
+  "_75274_",
+  "_75275_",
+  "_75276_",
+  "_75277_",
+  "_75344_",
+  "_75346_",
+  "_75348_",
+  "_75349_",
+  "_75351_",
+  "_75352_",
+  "_75353_",
+  "_75354_",
+  "_75356_",
+  "_75358_",
+  "_75360_",
+  "_75361_",
+  "_75362_",
+  "_75363_",
+  "_75365_",
+  "_75367_",
+  "_75368_",
+  "_75370_",
+  "_75371_",
+  "_75372_",
+  "_75373_",
+  "_75375_",
+  "_75377_",
+  "_75379_",
+  "_75380_",
+  "_75381_",
+  "_75382_",
+  "_75383_",
+  "_75385_",
+  "_75390_",
+  "_75391_",
+  "_75392_",
+  "_75393_",
+  "_75394_",
+  "_75396_",
+  "_75398_",
+  "_75400_",
+  "_75401_",
+  "_75402_",
+  "_75403_",
+  "_75404_",
+  "_75406_",
+  "_75408_",
+  "_75410_",
+  "_75411_",
+  "_75412_",
+  "_75413_",
+  "_75415_",
+  "_75416_",
+  "_75417_",
+  "_75418_",
+  "_75419_",
+  "_75420_",
+  "_75422_",
+  "_75424_",
+  "_75425_",
+  "_75426_",
+  "_75427_",
+  "_75428_",
+  "_75429_",
+  "_75430_",
+  "_75431_",
+  "_75432_",
+  "_75433_",
+  "_75434_",
+  "_75435_",
+  "_75438_",
+  "_75440_",
+  "_75441_",
+  "_75442_",
+  "_75443_",
+  "_75444_",
+  "_75447_",
+  "_75448_",
+  "_75449_",
+  "_75451_",
+  "_75453_",
+  "_75454_",
+  "_75455_",
+  "_75456_",
+  "_75457_",
+  "_75458_",
+  "_75459_",
+  "_75460_",
+  "_75461_",
+  "_75462_",
+  "_76411_",
+  "hold19944",
+  "hold19945",
+  "hold19948",
+  "hold19949",
+  "place14127",
+  "place14141",
+  "place14160",
+  "place14179",
+  "place14219",
+  "wire18771",
+  "wire18772",
+  "wire18776",
+  "wire18777",
+  "wire18954",
+  "wire19593",
+  "wire19594",
+  "wire19596",
+  "wire19597",
+  "u_control.pending_window[*",
+  "u_control.snapshot_window[*",
+  "u_control.u_registers.g_setting[3].*",
+  "u_pairing.column_first[*",
+  "u_pairing.column_last[*",
+  "u_pairing.in_window[*",
+  "u_pairing.window_group[*",
+  "clkleaf_eco_*",
+  "u_control_u_registers_g_setting_3__*",
+  "u_control_u_pending_gate_u_cell_part4*",
+  "u_pairing_u_gate_limits_u_cell_part1*",
+]
 reason = "the ECO removes the cells of the old cones that its new cones replace, adds the registers of the column window, and hangs them on new leaves, drivers and clock gates of the tree (flow/eco_window.tcl)"
