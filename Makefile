@@ -335,6 +335,12 @@ window-check-latency:
 window-views: $(WINDOW_STAMPS)/finish-$(WINDOW_FINISH_HASH)
 	$(MAKE) --no-print-directory views BUILD=$(WINDOW) STAMPS=$(WINDOW_STAMPS) FINISH_HASH=$(WINDOW_FINISH_HASH)
 
+# The ECO's abstract must keep release 1.1's size and pins.
+.PHONY: compare-lef
+
+compare-lef: window-views views
+	python3 scripts/compare_lef.py $(BUILD)/views/ewc.lef $(WINDOW)/views/ewc.lef
+
 # Bench, coverage and mutants of the patched sources, as CI runs them
 window-function: window-source
 	signoff run signoff/ewc_window.toml --only design,bench,coverage,mutants --out build/signoff/window_function

@@ -99,179 +99,9 @@ max    = 0
 start  = "$base/results/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
-  "_44648_",
-  "_44651_",
-  "_44652_",
-  "_44656_",
-  "_44662_",
-  "_44665_",
-  "_44666_",
-  "_44667_",
-  "_44673_",
-  "_44676_",
-  "_44677_",
-  "_44680_",
-  "_44682_",
-  "_44683_",
-  "_44686_",
-  "_44687_",
-  "_44693_",
-  "_44694_",
-  "_44695_",
-  "_44697_",
-  "_44698_",
-  "_44699_",
-  "_44700_",
-  "_44702_",
-  "_44703_",
-  "_44705_",
-  "_44706_",
-  "_44707_",
-  "_44711_",
-  "_44712_",
-  "_44713_",
-  "_44714_",
-  "_44715_",
-  "_44716_",
-  "_44717_",
-  "_44718_",
-  "_44719_",
-  "_44720_",
-  "_44721_",
-  "_44722_",
-  "_44724_",
-  "_44725_",
-  "_44726_",
-  "_44727_",
-  "_44728_",
-  "_44805_",
-  "_44806_",
-  "_44808_",
-  "_44809_",
-  "_44810_",
-  "_44811_",
-  "_44813_",
-  "_44814_",
-  "_44817_",
-  "_44944_",
-  "_44950_",
-  "_44951_",
-  "_44952_",
-  "_44953_",
-  "_44954_",
-  "_44955_",
-  "_44956_",
-  "_44957_",
-  "_44958_",
-  "_44959_",
-  "_44960_",
-  "_44961_",
-  "_44962_",
-  "_44963_",
-  "_44964_",
-  "_44967_",
-  "_44968_",
-  "_44969_",
-  "_44970_",
-  "_44971_",
-  "_44972_",
-  "_44973_",
-  "_44981_",
-  "_44988_",
-  "_44989_",
-  "_44990_",
-  "_44991_",
-  "_44993_",
-  "_44994_",
-  "_44996_",
-  "_44998_",
-  "_44999_",
-  "_45000_",
-  "_45001_",
-  "_45002_",
-  "_45003_",
-  "_45004_",
-  "_45005_",
-  "_45006_",
-  "_45007_",
-  "_45009_",
-  "_45010_",
-  "_45011_",
-  "_45013_",
-  "_45019_",
-  "_45020_",
-  "_45021_",
-  "_45022_",
-  "_45023_",
-  "_45024_",
-  "_45025_",
-  "_45026_",
-  "_45027_",
-  "_45028_",
-  "_45029_",
-  "_45030_",
-  "_45031_",
-  "_45032_",
-  "_45033_",
-  "_45034_",
-  "_45036_",
-  "_45308_",
-  "_45327_",
-  "_45331_",
-  "_45332_",
-  "_45357_",
-  "_45358_",
-  "_45359_",
-  "_45360_",
-  "_45361_",
-  "_45363_",
-  "_45415_",
-  "_45416_",
-  "_45417_",
-  "_45421_",
-  "_45422_",
-  "_45423_",
-  "_45424_",
-  "_45425_",
-  "_45427_",
-  "_45428_",
-  "_45429_",
-  "_45430_",
-  "_45431_",
-  "_45432_",
-  "_45433_",
-  "_45434_",
-  "_45437_",
-  "_45438_",
-  "_45439_",
-  "_45440_",
-  "_45441_",
-  "_45442_",
-  "_45443_",
-  "_45445_",
-  "_45446_",
-  "_45448_",
-  "_45449_",
-  "_45450_",
-  "_45451_",
-  "_45452_",
-  "_45454_",
-  "_45455_",
-  "_45456_",
-  "_45458_",
-  "_45459_",
-  "_45460_",
-  "_45461_",
-  "_45462_",
-  "_45463_",
-  "_45465_",
-  "_45466_",
-  "_45467_",
-  "_45468_",
-  "_45469_",
-  "_45470_",
   "_45472_",
   "_45473_",
+  "_45476_",
   "_45478_",
   "_45479_",
   "_45480_",
@@ -287,7 +117,6 @@ except = [
   "_46846_",
   "_46847_",
   "_46848_",
-  "_46850_",
   "_46851_",
   "_46852_",
   "_46853_",
@@ -314,7 +143,6 @@ except = [
   "_75206_",
   "_75207_",
   "_75208_",
-  "_75209_",
   "_75213_",
   "_75214_",
   "_75216_",
@@ -346,6 +174,7 @@ except = [
   "_75252_",
   "_75253_",
   "_75254_",
+  "_75255_",
   "_75256_",
   "_75257_",
   "_75258_",
@@ -363,20 +192,17 @@ except = [
   "_75276_",
   "_75277_",
   "_75344_",
-  "_75346_",
   "_75348_",
   "_75349_",
   "_75351_",
   "_75352_",
   "_75353_",
-  "_75354_",
   "_75356_",
   "_75358_",
   "_75360_",
   "_75361_",
   "_75362_",
   "_75363_",
-  "_75365_",
   "_75367_",
   "_75368_",
   "_75370_",
@@ -391,6 +217,8 @@ except = [
   "_75382_",
   "_75383_",
   "_75385_",
+  "_75387_",
+  "_75389_",
   "_75390_",
   "_75391_",
   "_75392_",
@@ -415,7 +243,6 @@ except = [
   "_75418_",
   "_75419_",
   "_75420_",
-  "_75422_",
   "_75424_",
   "_75425_",
   "_75426_",
@@ -437,7 +264,6 @@ except = [
   "_75447_",
   "_75448_",
   "_75449_",
-  "_75451_",
   "_75453_",
   "_75454_",
   "_75455_",
@@ -449,27 +275,23 @@ except = [
   "_75461_",
   "_75462_",
   "_76411_",
-  "hold19944",
-  "hold19945",
-  "hold19948",
-  "hold19949",
+  "hold19879",
   "place14127",
   "place14141",
   "place14160",
-  "place14179",
-  "place14219",
-  "wire18771",
-  "wire18772",
-  "wire18776",
-  "wire18777",
   "wire18954",
-  "wire19593",
-  "wire19594",
-  "wire19596",
-  "wire19597",
   "u_control.pending_window[*",
   "u_control.snapshot_window[*",
   "u_control.u_registers.g_setting[3].*",
+  "u_pairing.column_first[*",
+  "u_pairing.column_last[*",
+  "u_pairing.in_window[*",
+  "u_pairing.window_group[*",
+  "clkleaf_eco_*",
+  "u_control_u_registers_g_setting_3__*",
+  "u_control_u_pending_gate_u_cell_part4*",
+  "u_pairing_u_gate_limits_u_cell_part1*",
+].*",
   "u_pairing.column_first[*",
   "u_pairing.column_last[*",
   "u_pairing.in_window[*",
