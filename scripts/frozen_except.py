@@ -49,7 +49,7 @@ def main():
 
     with open(sys.argv[2]) as handle:
         config = handle.read()
-    config, count = re.subn(r"except = \[.*?\n?\]", lambda _: block, config, count=1, flags=re.S)
+    config, count = re.subn(r"except = \[(?:\]|\n.*?\n\])", lambda _: block, config, count=1, flags=re.S)
     if count != 1:
         raise SystemExit(f"no except list in {sys.argv[2]}")
     with open(sys.argv[2], "w") as handle:

@@ -291,14 +291,5 @@ except = [
   "u_control_u_registers_g_setting_3__*",
   "u_control_u_pending_gate_u_cell_part4*",
   "u_pairing_u_gate_limits_u_cell_part1*",
-].*",
-  "u_pairing.column_first[*",
-  "u_pairing.column_last[*",
-  "u_pairing.in_window[*",
-  "u_pairing.window_group[*",
-  "clkleaf_eco_*",
-  "u_control_u_registers_g_setting_3__*",
-  "u_control_u_pending_gate_u_cell_part4*",
-  "u_pairing_u_gate_limits_u_cell_part1*",
 ]
 reason = "the ECO removes the cells of the old cones that its new cones replace, adds the registers of the column window, and hangs them on new leaves, drivers and clock gates of the tree (flow/eco_window.tcl)"
