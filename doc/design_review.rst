@@ -404,7 +404,8 @@ a clock gate for each byte lane, and ``ewc_control`` queues it beside the
 72-bit copy of the other settings (``pending_window``, ``snapshot_window``) on
 the same gates. The pairing unit loads it with the limits, and a registered
 flag per lane (``in_window``), set one stage ahead from a group counter, gates
-``outside`` at stage 5. The marker rule, ``RECORD_COUNT`` and the FIFO writes
+``outside`` at stage 5 through a kit AND cell (``ewc_window_gate``) that keeps
+the limit check of release 1.1 apart in synthesis. The marker rule, ``RECORD_COUNT`` and the FIFO writes
 follow from the gated result. ``ID`` reads 0x45574302.
 
 The frozen design of release 1.1 (run r23) stays as it is. The change is a

@@ -397,7 +397,9 @@ compare takes the snapshot's window, because the working window loads at that
 same edge. At stage 5 the flag gates the lane's out-of-limit result
 (``outside``), and the marker, the record count and the FIFO writes follow
 from the gated result unchanged. The record path therefore gains no logic
-depth.
+depth. The gate of each lane is a kit cell (``ewc_window_gate``), so that
+synthesis keeps the limit check of release 1.1 whole, and the ECO on the
+release 1.1 layout keeps that check's placed and sized gates.
 
 4 Settings
 ==========
