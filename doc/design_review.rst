@@ -495,19 +495,19 @@ table, with the answer to each.
      - The change adds clock cells outside the except list of the frozen check. New byte-lane gates, their leaves and the gate copies for about 130 new registers change the cells and sinks of the tree.
      - high
      - The ECO hangs every new register by the rule of the specification, section 8.5, with at most eight registers a leaf and eight leaves a driver. A new part is a copy of its gate with its own driver and leaves. Every clock cell that the ECO adds is logged and listed under the frozen check's exceptions, so that the check passes.
-     - frozen check of the release 1.2 run
+     - frozen check of run r27 (passes, 7 of 7)
    * - E3
      - The ECO rounds move start cells. Resized start cells are unlocked at legalization, balance buffers are removed, and the final stage resizes cells.
      - high
      - The ECO rounds run in frozen mode. Every start cell is locked before each legalization, a new master is taken only where it fits the cell's present sites, and no balance buffer of ``axi_clk`` is removed.
-     - release 1.2 run, whose record gives the cells moved and removed
+     - run r27: 0 start cells moved, 181 removed by the patch and listed, 41 resized in place
    * - E4
      - The ECO stitches its new registers into the scan chains, so the chain-order report of placement no longer matches the stitched chains and their lengths.
      - medium
      - The ECO writes its own chain-order report, the scan check reads it, and the chain table of the integration notes is renewed.
-     - scan check of the release 1.2 run
+     - scan check of run r27: fails, chain 0 broken by the first frozen round (open)
    * - E5
      - With the frozen design edited in place, ``make signoff`` would rebuild the new RTL from scratch, and the frozen check would fail on every cell.
      - high
      - The frozen design stays. The change is a patch under ``eco/`` that make applies to a copy, with its own sign-off configuration. The sign-off of the base equals run r23 by the record check.
-     - record check of the base in the release 1.2 run
+     - run r27: the base's sign-off gives run r23's figures

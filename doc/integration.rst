@@ -641,3 +641,45 @@ includes an SRAM path, the hold slack of the SRAM inputs and the SRAM
 clock-to-output delays inside ``ewc_fast.lib``, is therefore an estimate. The
 slow and typical figures rest on SRAM views at the same voltage and
 temperature as the cells.
+
+9 Release 1.2
+=============
+
+Release 1.2 adds the column window as a functional ECO on the layout of
+release 1.1. Its views are written by ``make window-views`` under
+``build/window/views/`` from the ECO's final database (run r27). The ECO is
+not signed off (``runs/r25_r28_window_eco.rst``), so those views serve
+integration trials, and the signed-off hand-off stays that of release 1.1
+(sections 1 to 8, run r23). What changes for the chip is given in the
+following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Item
+     - Change in release 1.2 (run r27)
+   * - Register map
+     - ``COLUMN_WINDOW`` at 0x1C (RW, reset 0x03FF0000), which gave DECERR up to
+       release 1.1 (interface datasheet, section 3.2)
+   * - ``ID``
+     - reads 0x45574302; bits 7:0 are the revision
+   * - Abstract
+     - same size, class and 242 pins, shape for shape, and the same
+       obstructions (``make compare-lef``)
+   * - Scan chains
+     - 5,408 flops: chains 0 to 5 hold 747, chain 6 holds 748 and chain 7
+       (``axi_clk``) holds 178; the order is written to
+       ``build/window/reports/scan_chains.txt``. Chain 0 is broken in run
+       r27's final database (open item)
+   * - Netlist
+     - 1,400 cells added and 181 removed, 41 resized in place, no start cell
+       moved
+   * - Liberty
+     - written again from the ECO's database; the ECO misses setup and
+       recovery at slow inside the block, so the views are not signed off
+   * - GDS
+     - the routed ECO on the same outline; DRC and LVS pass (run r27)
+   * - Power
+     - 90.3 mW on the workload at typical, clock network 12.0 mW (89.9 and
+       11.9 mW in run r23)

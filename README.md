@@ -6,20 +6,24 @@ finds every edge to 1/64 pixel, measures feature widths and gaps along the row a
 measurements outside the programmed limits. It is hardened flat as one IHP SG13G2 macro (`ewc`) at 142 MHz, with
 about 31,000 logic cells, three profile engines and eight two-port SRAMs.
 
-**Signed off.** Run r23 ends SIGNOFF PASS (28 checks passed; lock, frozen, rebuilt, levels, faults and record not
-applicable), with both power goals met, and every own check passes. It is `make signoff NUM_CORES=8
-SIGNOFF_ARGS=--record` of commit e7be2ba in one piece, from an empty `build/` in a clean clone, in 1 h 28 min 17 s on
-8 threads (record `runs/r23_release_1_1.rst`). This is release 1.1: a clock tree built from its loads cut the clock
-network from 44.9 to 11.9 mW and the channel from 123.8 to 89.9 mW, against run r19 of release 1.0.
+**Release 1.2: base signed off, ECO open.** Release 1.2 adds the column window (register `COLUMN_WINDOW` at 0x1C,
+`ID` revision 0x02) as a functional ECO on release 1.1's routed layout. Run r27, `make signoff NUM_CORES=8
+SIGNOFF_ARGS=--record` of commit 02444fe in one piece from an empty `build/` in a clean clone, rebuilt release 1.1's
+layout to SIGNOFF PASS (28 checks, figures equal to run r23) and applied the ECO; the ECO's sign-off ended **SIGNOFF
+FAIL** (26 passed; slack, clocks and electrical failed), and its scan flush fails on chain 0. After three recorded
+attempts (`runs/r25_r28_window_eco.rst`) the ECO is **not signed off**; each miss stands in `signoff/pending`.
+Equivalence, RTL check, gate simulation, the frozen check, DRC, LVS, IR drop and both power goals pass on the ECO.
 
-**RTL.** RTL freeze was declared at commit 7244764. The settings queue of commit 3fcf6f2 (frames of one to three
-rows, each with its own settings), its registered pop (8560d06) and its assertions (bb13b84) are reviewed
-(`doc/design_review.rst`, sections 2 and 3); bb13b84 is the RTL of runs r11 to r23. The testbench and its cases are
-locked files for this release.
+**Release 1.1** (run r23, commit e7be2ba, tag `v1.1`) is signed off, and `make` still rebuilds it unchanged: its RTL,
+bench, cases and flow scripts are those of the checkout.
+
+**RTL.** The frozen RTL is that of commit bb13b84 (runs r11 to r27). The window's RTL, bench, case and model changes
+are `eco/window.patch`, which make applies to a copy in `build/window/src`; they are reviewed in
+`doc/design_review.rst`, section 5.
 
 ![Layout](doc/layout.png)
 
-The final layout of run r23 (2,090 x 1,314 um): the SRAMs are highlighted (row buffers RB0 to RB2 on the west edge,
+The final layout of run r23, release 1.1 (2,090 x 1,314 um): the SRAMs are highlighted (row buffers RB0 to RB2 on the west edge,
 gradient rows GM0, GM1 and GD on the north and south edges, the open-edge table OE0 and OE1 on the east edge), the
 standard cells are grey, and of the routing only the clock tree is drawn, since the signal wires cover the whole core at
 this size. Made by `make picture` (`flow/picture.tcl`).
@@ -27,10 +31,12 @@ this size. Made by `make picture` (`flow/picture.tcl`).
 ## Targets and results
 
 Each figure names the run that made it (records in `runs/`). Run r23 is commit e7be2ba (RTL of commit bb13b84) from an
-empty build folder. Run r19 (commit 746eda7, release 1.0's layout) is given for comparison.
+empty build folder; run r27 rebuilt it with the same figures. The ECO column gives run r27's sign-off of the window
+ECO (`signoff/ewc_window.toml`). Run r19 (commit 746eda7, release 1.0's layout) is given for comparison.
 
 | Target | Specification | r23 | r19 |
 |---|---|---|---|
+| Window ECO (r27) | every check of `signoff/ewc_window.toml` | **not met**: recovery -1.254 ns (65 reset endpoints), setup -0.368 ns (3 endpoints), clock slew 406 ps, 3 ports without buffers; equivalence, frozen, DRC, LVS, power 90.3 mW (clock 12.0 mW) pass | n/a |
 | Main clock, setup | 7.04 ns at slow (1.08 V, 125 C), 5% OCV, 210 ps uncertainty | met, +0.068 ns (`u_engines.g_engine[0].u_engine.tap_upper_rise_q[10]` into `row_upper_q[32]`) | met, +0.058 ns |
 | Hold | met at every corner and mode, 50 ps uncertainty | met: +0.097 ns func and shift at fast (`u_distance.stage2_sector[6]` into `stage3_sector[6]`) | met, +0.010 ns shift at fast |
 | Port budgets | 3.2 / 3.5 / 3.8 / 5.6 ns, resets 7.04 ns | met; port register skew at most 0.311 ns against 0.5 ns in func mode | met; 0.383 ns |
@@ -70,6 +76,11 @@ Closed (run r23):
 
 Open:
 
+- The window ECO of release 1.2 is not signed off (run r27, `runs/r25_r28_window_eco.rst`): reset recovery -1.254 ns,
+  setup -0.368 ns, clock slew 406 ps at typical on the new leaves, three AXI address ports feeding new gates ahead of
+  their hold cells, and scan chain 0 broken by the first frozen round. A third attempt (`flow/eco_window_fix.tcl`, run
+  r28, not in the make flow) cleared recovery and the port items and cut the slew to 162 ps, left setup at -0.373 ns,
+  and loaded two trunk leaves past the fanout limit.
 - Branches are not balanced against their load: a one-register part reaches its register about 0.3 ns sooner at slow
   than a full part (R24), and gates of one register cost more power than they save (R25, an RTL change). The clock slew
   at register pins doubled to 122 ps, within the 150 ps limit.
@@ -83,10 +94,16 @@ Open:
   rounds correct.
 - The via-gap step reads only routed wires and the power grid, not the cuts inside cells and SRAMs.
 
-The figures in this file come from run r23 on commit e7be2ba unless a column names run r19; the documents and scripts
-are those of the commit that holds this README.
+The figures in this file come from run r23 on commit e7be2ba and run r27 on commit 02444fe, unless a column names run
+r19; the documents and scripts are those of the commit that holds this README.
 
 ## Release
+
+Release 1.2 is marked by the annotated tag `v1.2`. Its flow is that of commit 02444fe, which run r27 built in one
+piece from an empty folder: release 1.1's base to SIGNOFF PASS, then the window ECO to SIGNOFF FAIL, with `make views`
+on both. The ECO's views are built under `build/window/views/` (`make window-views`); the ECO's abstract keeps
+release 1.1's size and all 242 pins (`make compare-lef`, LEF COMPARISON PASS). The ECO is not signed off, so release
+1.2's views are for integration trials only, and release 1.1's views remain the signed-off hand-off.
 
 Release 1.1 is marked by the annotated tag `v1.1`. Its flow is that of commit e7be2ba, which run r23 built in one piece
 from an empty folder to SIGNOFF PASS, `make checks` and `make views`; the tagged commit adds the run's records, the
@@ -106,6 +123,7 @@ The test command, which CI runs through `.ci/run`, is:
     make ci
 
 It runs the reference model's self-checks, `signoff run signoff/ewc.toml --only lock,design,bench,coverage,mutants`,
+the same for the patched window copy (`make window-function`),
 the flow through global placement, the floorplan, supply and reset checks, and `signoff run --early` on the placed
 database. It took 5 min 26 s on 4 threads here (a clean clone of commit dba77b1, empty HOME).
 
@@ -121,6 +139,9 @@ the content of its inputs changes.
 | `make picture` | the layout picture above, from the final database |
 | `make test-function` | bench, coverage and mutants through `signoff` |
 | `make test-via-gaps` | the via-gap detector on a routed database (must be clean) and with one planted pair at the merge distance (must be found) |
+| `make window-signoff` | the window ECO on the final database: patched copy and its synthesis, patch stage, two frozen rounds, finish, `signoff run signoff/ewc_window.toml`, own checks and views (part of `make signoff`) |
+| `make window-function` | design, bench, coverage and mutants of the patched copy, as CI runs them |
+| `make compare-lef` | the ECO's abstract against release 1.1's |
 | `make clean` | removes `build/ewc` |
 
 `build/` may be a link to a cache folder; the scripts use relative paths.
