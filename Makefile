@@ -332,8 +332,11 @@ window-check-latency:
 
 # Views of the ECO's database, made by the rules of flow/views.mk on the
 # window's folder
+# The finish stamp is taken as made (-o), since its rule would otherwise
+# rebuild release 1.1's stages in the window's folder, as it did in run r27.
 window-views: $(WINDOW_STAMPS)/finish-$(WINDOW_FINISH_HASH)
-	$(MAKE) --no-print-directory views BUILD=$(WINDOW) STAMPS=$(WINDOW_STAMPS) FINISH_HASH=$(WINDOW_FINISH_HASH)
+	$(MAKE) --no-print-directory views BUILD=$(WINDOW) STAMPS=$(WINDOW_STAMPS) FINISH_HASH=$(WINDOW_FINISH_HASH) \
+	  -o $(WINDOW_STAMPS)/finish-$(WINDOW_FINISH_HASH)
 
 # The ECO's abstract must keep release 1.1's size and pins.
 .PHONY: compare-lef

@@ -646,8 +646,10 @@ temperature as the cells.
 =============
 
 Release 1.2 adds the column window as a functional ECO on the layout of
-release 1.1. Its views are written by ``make window-views`` under
-``build/window/views/`` from the ECO's final database (run r27). The ECO is
+release 1.1. Its views are to be written by ``make window-views`` under
+``build/window/views/`` from the ECO's final database; in run r27 that step
+rebuilt release 1.1's stages in the window's folder instead, so no view of
+the ECO was made (the Makefile is fixed, not rerun). The ECO is
 not signed off (``runs/r25_r28_window_eco.rst``), so those views serve
 integration trials, and the signed-off hand-off stays that of release 1.1
 (sections 1 to 8, run r23). What changes for the chip is given in the
@@ -665,8 +667,8 @@ following table.
    * - ``ID``
      - reads 0x45574302; bits 7:0 are the revision
    * - Abstract
-     - same size, class and 242 pins, shape for shape, and the same
-       obstructions (``make compare-lef``)
+     - not compared: the ECO's abstract was not written in run r27. The ECO
+       keeps ports, pins, pin order and outline (frozen check, 7 of 7)
    * - Scan chains
      - 5,408 flops: chains 0 to 5 hold 747, chain 6 holds 748 and chain 7
        (``axi_clk``) holds 178; the order is written to
@@ -676,8 +678,8 @@ following table.
      - 1,400 cells added and 181 removed, 41 resized in place, no start cell
        moved
    * - Liberty
-     - written again from the ECO's database; the ECO misses setup and
-       recovery at slow inside the block, so the views are not signed off
+     - not written in run r27; the ECO misses setup and recovery at slow
+       inside the block
    * - GDS
      - the routed ECO on the same outline; DRC and LVS pass (run r27)
    * - Power

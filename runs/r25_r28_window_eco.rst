@@ -60,6 +60,12 @@ except the scan flush: chain 0 ends after
 traced). The patch stage's database passes the flush (5,408 flops, 0 wrong
 bits), so the first frozen round breaks the chain; the cause was not found.
 
+The ECO's ``make window-views`` step did not write its views: its recursive
+call followed the base's stamp chain in ``build/window`` and rebuilt release
+1.1's stages there (the run ahead on run r23's build did the same, so the LEF
+it compared was a base layout). The Makefile now takes the ECO's finish
+stamp as made (``-o``); that was not rerun.
+
 The causes, read from the paths: the new registers were hung on leaves
 before legalization, which moved some by up to 219 um, so new leaves spread
 over 350 um; the new registers' reset and shift-enable loads, taken from the

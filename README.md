@@ -81,6 +81,8 @@ Open:
   their hold cells, and scan chain 0 broken by the first frozen round. A third attempt (`flow/eco_window_fix.tcl`, run
   r28, not in the make flow) cleared recovery and the port items and cut the slew to 162 ps, left setup at -0.373 ns,
   and loaded two trunk leaves past the fanout limit.
+- The ECO's views were not built in run r27 (the views step rebuilt base stages in `build/window`; fixed in the
+  Makefile, not rerun), so its abstract has not been compared with release 1.1's.
 - Branches are not balanced against their load: a one-register part reaches its register about 0.3 ns sooner at slow
   than a full part (R24), and gates of one register cost more power than they save (R25, an RTL change). The clock slew
   at register pins doubled to 122 ps, within the 150 ps limit.
@@ -101,9 +103,10 @@ r19; the documents and scripts are those of the commit that holds this README.
 
 Release 1.2 is marked by the annotated tag `v1.2`. Its flow is that of commit 02444fe, which run r27 built in one
 piece from an empty folder: release 1.1's base to SIGNOFF PASS, then the window ECO to SIGNOFF FAIL, with `make views`
-on both. The ECO's views are built under `build/window/views/` (`make window-views`); the ECO's abstract keeps
-release 1.1's size and all 242 pins (`make compare-lef`, LEF COMPARISON PASS). The ECO is not signed off, so release
-1.2's views are for integration trials only, and release 1.1's views remain the signed-off hand-off.
+on both. Its `make window-views` step rebuilt release 1.1's stages inside `build/window` instead of writing the
+ECO's views, because the views rule followed the base's stamp chain there; the ECO's views, and the comparison of its
+abstract with release 1.1's (`make compare-lef`), were therefore not made. The Makefile now takes the ECO's finish
+stamp as made; that fix was not rerun. Release 1.1's views remain the signed-off hand-off.
 
 Release 1.1 is marked by the annotated tag `v1.1`. Its flow is that of commit e7be2ba, which run r23 built in one piece
 from an empty folder to SIGNOFF PASS, `make checks` and `make views`; the tagged commit adds the run's records, the
