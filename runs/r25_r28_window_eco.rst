@@ -64,7 +64,8 @@ The ECO's ``make window-views`` step did not write its views: its recursive
 call followed the base's stamp chain in ``build/window`` and rebuilt release
 1.1's stages there (the run ahead on run r23's build did the same, so the LEF
 it compared was a base layout). The Makefile now takes the ECO's finish
-stamp as made (``-o``); that was not rerun.
+stamp as made (``-o``); that was not rerun. Run r27 was stopped at 09:35 during that step, after its
+ECO sign-off and own checks, so its make target gave no exit status.
 
 The causes, read from the paths: the new registers were hung on leaves
 before legalization, which moved some by up to 219 um, so new leaves spread

@@ -128,7 +128,7 @@ The test command, which CI runs through `.ci/run`, is:
 It runs the reference model's self-checks, `signoff run signoff/ewc.toml --only lock,design,bench,coverage,mutants`,
 the same for the patched window copy (`make window-function`),
 the flow through global placement, the floorplan, supply and reset checks, and `signoff run --early` on the placed
-database. It took 5 min 26 s on 4 threads here (a clean clone of commit dba77b1, empty HOME).
+database. It took 5 min 27 s on 4 threads here (a clean clone of commit 62ecd5f, empty HOME).
 
 The main targets are given below. Each stage saves its database under `build/ewc/results/` and is redone only when
 the content of its inputs changes.
