@@ -54,6 +54,8 @@ r24    bb13b84 (r23's build)             release     +0.068      0            +0
 r25    bb13b84 + window (r23's route)    ECO round   -4.328      n/a          n/a       0         n/a    n/a           ``r25_r28_window_eco.rst``
 r27    bb13b84 + window gate cell        sign-off    -1.254      -27.58       +0.094    0         0      n/a           ``r25_r28_window_eco.rst``
 r28    as r27, fix stage on its ECO      sign-off    -0.373      -0.377       +0.075    0         n/a    n/a           ``r25_r28_window_eco.rst``
+r29    afed64b (one piece, empty build)  sign-off    +0.068      0            +0.097    0         0      n/a           ``r29_release_1_2.rst``
+r29    afed64b, window ECO               sign-off    -1.254      -27.58       +0.094    0         0      n/a           ``r29_release_1_2.rst``
 =====  ================================  ==========  ==========  ===========  ========  ========  =====  ============  ==============================
 
 RTL freeze

@@ -7,12 +7,14 @@ measurements outside the programmed limits. It is hardened flat as one IHP SG13G
 about 31,000 logic cells, three profile engines and eight two-port SRAMs.
 
 **Release 1.2: base signed off, ECO open.** Release 1.2 adds the column window (register `COLUMN_WINDOW` at 0x1C,
-`ID` revision 0x02) as a functional ECO on release 1.1's routed layout. Run r27, `make signoff NUM_CORES=8
-SIGNOFF_ARGS=--record` of commit 02444fe in one piece from an empty `build/` in a clean clone, rebuilt release 1.1's
-layout to SIGNOFF PASS (28 checks, figures equal to run r23) and applied the ECO; the ECO's sign-off ended **SIGNOFF
-FAIL** (26 passed; slack, clocks and electrical failed), and its scan flush fails on chain 0. After three recorded
-attempts (`runs/r25_r28_window_eco.rst`) the ECO is **not signed off**; each miss stands in `signoff/pending`.
-Equivalence, RTL check, gate simulation, the frozen check, DRC, LVS, IR drop and both power goals pass on the ECO.
+`ID` revision 0x02) as a functional ECO on release 1.1's routed layout. Run r29, `make signoff NUM_CORES=8
+SIGNOFF_ARGS=--record` of commit afed64b in one piece from an empty `build/` in a clean clone (5 h 15 min), rebuilt
+release 1.1's layout to SIGNOFF PASS (28 checks, figures equal to run r23), applied the ECO, and built the ECO's views;
+the ECO's sign-off ended **SIGNOFF OPEN** (26 passed; slack, clocks and electrical open, each a row of
+`signoff/pending`), and its scan flush fails on chain 0. The ECO's figures equal those of run r27 (commit 02444fe,
+same flow). After three recorded attempts (`runs/r25_r28_window_eco.rst`) the ECO is **not signed off**.
+Equivalence, RTL check, gate simulation, the frozen check, DRC, LVS, IR drop and both power goals pass on the ECO,
+and its abstract keeps release 1.1's size, 242 pins and obstructions (`make compare-lef`, run r29).
 
 **Release 1.1** (run r23, commit e7be2ba, tag `v1.1`) is signed off, and `make` still rebuilds it unchanged: its RTL,
 bench, cases and flow scripts are those of the checkout.
@@ -76,13 +78,11 @@ Closed (run r23):
 
 Open:
 
-- The window ECO of release 1.2 is not signed off (run r27, `runs/r25_r28_window_eco.rst`): reset recovery -1.254 ns,
+- The window ECO of release 1.2 is not signed off (runs r27 and r29, `runs/r25_r28_window_eco.rst`): reset recovery -1.254 ns,
   setup -0.368 ns, clock slew 406 ps at typical on the new leaves, three AXI address ports feeding new gates ahead of
   their hold cells, and scan chain 0 broken by the first frozen round. A third attempt (`flow/eco_window_fix.tcl`, run
   r28, not in the make flow) cleared recovery and the port items and cut the slew to 162 ps, left setup at -0.373 ns,
   and loaded two trunk leaves past the fanout limit.
-- The ECO's views were not built in run r27 (the views step rebuilt base stages in `build/window`; fixed in the
-  Makefile, not rerun), so its abstract has not been compared with release 1.1's.
 - Branches are not balanced against their load: a one-register part reaches its register about 0.3 ns sooner at slow
   than a full part (R24), and gates of one register cost more power than they save (R25, an RTL change). The clock slew
   at register pins doubled to 122 ps, within the 150 ps limit.
@@ -96,17 +96,16 @@ Open:
   rounds correct.
 - The via-gap step reads only routed wires and the power grid, not the cuts inside cells and SRAMs.
 
-The figures in this file come from run r23 on commit e7be2ba and run r27 on commit 02444fe, unless a column names run
+The figures in this file come from run r23 on commit e7be2ba and runs r27 and r29 on commits 02444fe and afed64b, unless a column names run
 r19; the documents and scripts are those of the commit that holds this README.
 
 ## Release
 
-Release 1.2 is marked by the annotated tag `v1.2`. Its flow is that of commit 02444fe, which run r27 built in one
-piece from an empty folder: release 1.1's base to SIGNOFF PASS, then the window ECO to SIGNOFF FAIL, with `make views`
-on both. Its `make window-views` step rebuilt release 1.1's stages inside `build/window` instead of writing the
-ECO's views, because the views rule followed the base's stamp chain there; the ECO's views, and the comparison of its
-abstract with release 1.1's (`make compare-lef`), were therefore not made. The Makefile now takes the ECO's finish
-stamp as made; that fix was not rerun. Release 1.1's views remain the signed-off hand-off.
+Release 1.2 is marked by the annotated tag `v1.2`. Its flow is that of commit afed64b, which run r29 built in one
+piece from an empty folder: release 1.1's base to SIGNOFF PASS with `make checks` and `make views`, then the window
+ECO to SIGNOFF OPEN with its own checks (scan flush failing) and views. The tagged commit adds the run's record only.
+The ECO is not signed off, so release 1.1's views remain the signed-off hand-off; the ECO's views under
+`build/window/views/` carry the window for integration trials.
 
 Release 1.1 is marked by the annotated tag `v1.1`. Its flow is that of commit e7be2ba, which run r23 built in one piece
 from an empty folder to SIGNOFF PASS, `make checks` and `make views`; the tagged commit adds the run's records, the
