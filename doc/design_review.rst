@@ -402,11 +402,11 @@ FIFO only when its column lies between them. The window is a setting of the
 specification, section 4. ``ewc_registers`` keeps it as a fourth setting with
 a clock gate for each byte lane, and ``ewc_control`` queues it beside the
 72-bit copy of the other settings (``pending_window``, ``snapshot_window``) on
-the same gates. The pairing unit loads it with the limits, and a registered
-flag per lane (``in_window``), set one stage ahead from a group counter, gates
-``outside`` at stage 5 through a kit AND cell (``ewc_window_gate``) that keeps
-the limit check of release 1.1 apart in synthesis. The marker rule, ``RECORD_COUNT`` and the FIFO writes
-follow from the gated result. ``ID`` reads 0x45574302.
+the same gates. The pairing unit loads it with the limits. A group counter
+gives the column of each lane as a word enters stage 5, and the compare with
+the window clears the lane's pair flag at that stage, so the limit check and
+``outside`` keep the logic of release 1.1. The marker rule, ``RECORD_COUNT``
+and the FIFO writes follow from ``outside``. ``ID`` reads 0x45574302.
 
 The frozen design of release 1.1 (run r23) stays as it is. The change is a
 patch under ``eco/`` that make applies to a copy, and it is placed on the

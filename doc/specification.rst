@@ -391,15 +391,14 @@ stages 2 to 5 compute the distance and W, the limit check reads stage 5, and
 stage 6 holds the records on their way into the FIFO. The working window
 (``column_first``, ``column_last``) loads with the working limits, when a
 frame's first word enters stage 5. As each word enters stage 5, a group counter
-gives its group g, and a flag for each lane i (``in_window``) registers the
-compare of the lane's column 4g + i with the window in use. For a frame's first word the
-compare takes the snapshot's window, because the working window loads at that
-same edge. At stage 5 the flag gates the lane's out-of-limit result
+gives its group g, and the stage 5 pair flag of lane i is set only when the
+lane closes a pair and its column 4g + i lies inside the window in use. For a
+frame's first word the compare takes the snapshot's window, because the
+working window loads at that same edge. A lane outside the window therefore
+reaches the limit check without a pair and gives no out-of-limit result
 (``outside``), and the marker, the record count and the FIFO writes follow
-from the gated result unchanged. The record path therefore gains no logic
-depth. The gate of each lane is a kit cell (``ewc_window_gate``), so that
-synthesis keeps the limit check of release 1.1 whole, and the ECO on the
-release 1.1 layout keeps that check's placed and sized gates.
+from that result unchanged. The limit check and the record path after stage 5
+are those of release 1.1, and the compare ends at the stage 5 pair registers.
 
 4 Settings
 ==========

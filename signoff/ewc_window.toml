@@ -285,7 +285,6 @@ except = [
   "u_control.u_registers.g_setting[3].*",
   "u_pairing.column_first[*",
   "u_pairing.column_last[*",
-  "u_pairing.in_window[*",
   "u_pairing.window_group[*",
   "clkleaf_eco_*",
   "u_control_u_registers_g_setting_3__*",
