@@ -174,20 +174,111 @@ include flow/views.mk
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# The complete sign-off run of release 1.1's layout, then the project's own
-# checks, which read its report, and the views; then the window ECO on that
-# layout with the same three. Every verdict counts in the target's status.
 # SIGNOFF_ARGS=--record renews runs/signoff.csv, the record that later runs
 # are compared with.
 SIGNOFF_ARGS ?=
+SIGNOFF_JOBS ?= $(NUM_CORES)
 
-signoff: $(STAMPS)/finish-$(FINISH_HASH)
-	signoff run signoff/ewc.toml --out build/signoff/ewc -j $(NUM_CORES) $(SIGNOFF_ARGS); \
-	  verdict=$$?; \
-	  $(MAKE) --no-print-directory checks; checks=$$?; \
-	  $(MAKE) --no-print-directory views; views=$$?; \
-	  $(MAKE) --no-print-directory window-signoff; window=$$?; \
-	  exit $$(( verdict || checks || views || window ))
+.PHONY: base-verdict compare-record base-release
+
+base-verdict: $(STAMPS)/finish-$(FINISH_HASH)
+	signoff run signoff/ewc.toml --out build/signoff/ewc -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+
+# The base's rows of runs/signoff.csv against the committed file. After a
+# record run they show that the flow repeats; after any other run, that the
+# sign-off was judged against the committed record.
+compare-record:
+	mkdir -p build/signoff
+	git show HEAD:runs/signoff.csv > build/signoff/signoff_committed.csv
+	scripts/compare_record.py ewc runs/signoff.csv build/signoff/signoff_committed.csv
+
+# The release bars, with nothing open, on the layout and reports already
+# built. They run in every make signoff, not only a record run, because they
+# take minutes and show what a release would still miss.
+base-release: $(STAMPS)/finish-$(FINISH_HASH)
+	signoff run signoff/ewc.toml --release --out build/signoff/ewc_release -j $(SIGNOFF_JOBS)
+
+# ----------------------------------------------------------------------------
+# Steps of make signoff
+# ----------------------------------------------------------------------------
+
+# Every level from an empty build, with the two layouts overlapped: the
+# window's synthesis beside the base's stages, the base's sign-off, checks
+# and views beside the ECO's stages, and the ECO's sign-off beside its views
+# and the checks that read no sign-off output. Each step is a make of its
+# own, logged in build/logs/signoff_STEP.log and timed in
+# build/stage_times.txt, and a table of the steps ends the run. Every
+# verdict, check, view and comparison counts in the status.
+SIGNOFF_STEPS = base-stages window-synthesis base-verdict base-record base-release base-checks base-views \
+                window-stages window-verdict window-release window-layout-checks window-report-checks \
+                window-views
+
+# Threads beside a flow stage. A stage keeps NUM_CORES threads in every run,
+# so that its result repeats. Beside one of 8 threads on the 15-core machine,
+# a sign-off run takes 4 jobs, views 2 threads and the own checks one.
+SIDE_JOBS    = 4
+SIDE_THREADS = 2
+
+# A step's make runs serially (-j1) and stops at its first error (-S), as
+# when called alone, although the steps run side by side and go on past a
+# failed one (-k).
+STEP    = scripts/signoff_steps.sh run
+SUBMAKE = $(MAKE) -j1 -S --no-print-directory
+
+signoff:
+	rm -f build/stage_times.txt
+	-$(MAKE) --no-print-directory -k -j $(addprefix step-,$(SIGNOFF_STEPS))
+	scripts/signoff_steps.sh table $(SIGNOFF_STEPS)
+
+.PHONY: $(addprefix step-,$(SIGNOFF_STEPS))
+
+# A failed stage stops the steps that need it. A failed verdict, check or
+# view is passed over here (-), so that the steps after it still run, and
+# counts in the table.
+step-base-stages:
+	$(STEP) base-stages $(SUBMAKE) finish
+
+step-window-synthesis:
+	$(STEP) window-synthesis $(SUBMAKE) window-synth
+
+step-base-verdict: step-base-stages
+	-$(STEP) base-verdict $(SUBMAKE) base-verdict SIGNOFF_JOBS=$(SIDE_JOBS)
+
+step-base-record: step-base-verdict
+	-$(STEP) base-record $(SUBMAKE) compare-record
+
+step-base-release: step-base-record
+	-$(STEP) base-release $(SUBMAKE) base-release SIGNOFF_JOBS=$(SIDE_JOBS)
+
+step-base-checks: step-base-verdict
+	-$(STEP) base-checks $(SUBMAKE) checks
+
+# The final database is taken as made (-o), so that no stage can be rebuilt
+# at the views' thread count.
+step-base-views: step-base-stages
+	-$(STEP) base-views $(SUBMAKE) views NUM_CORES=$(SIDE_THREADS) -o $(STAMPS)/finish-$(FINISH_HASH)
+
+# The chain up to the ECO's finish, with whatever stages it holds
+step-window-stages: step-base-stages step-window-synthesis
+	$(STEP) window-stages $(SUBMAKE) window-finish
+
+# The ECO's record run rewrites runs/signoff.csv, which the base's comparison
+# and release run read, so it waits for them.
+step-window-verdict: step-window-stages step-base-release
+	-$(STEP) window-verdict $(SUBMAKE) window-verdict
+
+step-window-release: step-window-verdict
+	-$(STEP) window-release $(SUBMAKE) window-release
+
+step-window-layout-checks: step-window-stages
+	-$(STEP) window-layout-checks $(SUBMAKE) window-layout-checks
+
+step-window-report-checks: step-window-verdict
+	-$(STEP) window-report-checks $(SUBMAKE) window-report-checks
+
+step-window-views: step-window-stages
+	-$(STEP) window-views $(SUBMAKE) window-views NUM_CORES=$(SIDE_THREADS) \
+	  -o $(WINDOW_STAMPS)/finish-$(WINDOW_FINISH_HASH)
 
 # Layout picture for the README, from the final database
 # The GUI stays open after an error in the script, so it runs under a
@@ -292,16 +383,32 @@ $(WINDOW_STAMPS)/finish-$(WINDOW_FINISH_HASH): $(WINDOW_STAMPS)/rounds-$(WINDOW_
 # Sign-off of the ECO, then the project's own checks and the views on its
 # database
 window-signoff: $(WINDOW_STAMPS)/finish-$(WINDOW_FINISH_HASH)
-	signoff run signoff/ewc_window.toml --out build/signoff/ewc_window -j $(NUM_CORES) $(SIGNOFF_ARGS); \
-	  verdict=$$?; \
+	$(MAKE) --no-print-directory window-verdict; verdict=$$?; \
 	  $(MAKE) --no-print-directory window-checks; checks=$$?; \
 	  $(MAKE) --no-print-directory window-views; views=$$?; \
 	  exit $$(( verdict || checks || views ))
 
-window-checks: $(WINDOW_STAMPS)/finish-$(WINDOW_FINISH_HASH)
+.PHONY: window-verdict window-release window-layout-checks window-report-checks
+
+window-verdict: $(WINDOW_STAMPS)/finish-$(WINDOW_FINISH_HASH)
+	signoff run signoff/ewc_window.toml --out build/signoff/ewc_window -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+
+# The release bars, as for the base
+window-release: $(WINDOW_STAMPS)/finish-$(WINDOW_FINISH_HASH)
+	signoff run signoff/ewc_window.toml --release --out build/signoff/ewc_window_release -j $(SIGNOFF_JOBS)
+
+# Checks of the layout alone, which can run beside the ECO's sign-off, and
+# those that read its extraction and report
+WINDOW_LAYOUT_CHECKS = check-floorplan window-check-supplies window-check-reset window-check-scan
+WINDOW_REPORT_CHECKS = window-check-clocks window-check-latency
+
+window-checks:        WINDOW_CHECKS = $(WINDOW_LAYOUT_CHECKS) $(WINDOW_REPORT_CHECKS)
+window-layout-checks: WINDOW_CHECKS = $(WINDOW_LAYOUT_CHECKS)
+window-report-checks: WINDOW_CHECKS = $(WINDOW_REPORT_CHECKS)
+
+window-checks window-layout-checks window-report-checks: $(WINDOW_STAMPS)/finish-$(WINDOW_FINISH_HASH)
 	status=0; results=""; \
-	for check in check-floorplan window-check-supplies window-check-reset window-check-scan window-check-clocks \
-	             window-check-latency; do \
+	for check in $(WINDOW_CHECKS); do \
 	  if $(MAKE) --no-print-directory $$check; then results="$$results\nPASS $$check"; \
 	  else results="$$results\nFAIL $$check"; status=1; fi; \
 	done; printf "\nOwn checks of the ECO:$$results\n"; exit $$status

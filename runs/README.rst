@@ -76,3 +76,6 @@ Record of figures
 SIGNOFF_ARGS=--record``). The committed file holds the 21 figures of run
 r23, the layout of release 1.1, against which later runs are compared. It
 held run r17's figures, which run r19 wrote again unchanged, until then.
+After the base's sign-off, ``make signoff`` compares the ``ewc`` rows of
+the file with the committed ones, row for row (``make compare-record``),
+and fails on any difference.

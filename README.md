@@ -136,12 +136,13 @@ the content of its inputs changes.
 |---|---|
 | `make synth`, `floorplan`, `place`, `detail-place`, `cts`, `grt`, `route`, `eco`, `finish` | the flow, stage by stage, up to the final database and GDS; `eco` runs two rounds of repair against the routed layout's extraction, each routing only the nets that it changes (`flow/eco_extract.tcl`, `flow/eco.tcl`) |
 | `make views` | hand-off views under `build/ewc/views/`: GDS, LEF, Liberty with its margins and SPEF for each corner, the final netlist, and standalone SDC for each mode and corner (`flow/views.mk`); `make check-views` compares the Liberty views with the flat block |
-| `make signoff` | every stage from an empty `build/` (1 h 28 min at 8 threads in run r23), then the complete `signoff run signoff/ewc.toml`, `make checks` and `make views`; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make signoff` | both layouts from an empty `build/`, overlapped: the window's synthesis beside the base's stages (1 h 28 min at 8 threads in run r23), the base's `signoff run signoff/ewc.toml` (4 jobs), `make compare-record`, its release bars (`--release`), `make checks` and `make views` beside the ECO's stages, then the ECO's sign-off and release bars beside its views and checks; each step logs to `build/logs/signoff_STEP.log`, a table of the steps ends the run, and every step counts in its status; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
+| `make compare-record` | the `ewc` rows of `runs/signoff.csv` against the committed file, row for row (part of `make signoff`) |
 | `make checks` | the project's own checks, each run and reported even after one fails: floorplan, supplies, four-state reset, scan shift, clocks (each corner on sign-off's extraction), latency |
 | `make picture` | the layout picture above, from the final database |
 | `make test-function` | bench, coverage and mutants through `signoff` |
 | `make test-via-gaps` | the via-gap detector on a routed database (must be clean) and with one planted pair at the merge distance (must be found) |
-| `make window-signoff` | the window ECO on the final database: patched copy and its synthesis, patch stage, two frozen rounds, finish, `signoff run signoff/ewc_window.toml`, own checks and views (part of `make signoff`) |
+| `make window-signoff` | the window ECO on the final database: patched copy and its synthesis, patch stage, two frozen rounds, finish, `signoff run signoff/ewc_window.toml`, own checks and views, one after another (`make signoff` runs the same steps side by side) |
 | `make window-function` | design, bench, coverage and mutants of the patched copy, as CI runs them |
 | `make compare-lef` | the ECO's abstract against release 1.1's |
 | `make clean` | removes `build/ewc` |
