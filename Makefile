@@ -307,7 +307,8 @@ WINDOW_SOURCE_HASH := $(call chain_hash,,$(FROZEN_SOURCES) eco/window.patch eco/
 WINDOW_SYNTH_HASH  := $(call chain_hash,$(WINDOW_SOURCE_HASH),flow/config.mk constraints/ewc_func.sdc)
 WINDOW_PATCH_HASH  := $(call chain_hash,$(FINISH_HASH)$(WINDOW_SYNTH_HASH),flow/eco_window.tcl flow/eco_patch.py flow/frozen_repair.tcl)
 WINDOW_ROUNDS_HASH := $(call chain_hash,$(WINDOW_PATCH_HASH),flow/eco_frozen.tcl flow/eco_extract.tcl flow/via_gaps.tcl)
-WINDOW_FINISH_HASH := $(call chain_hash,$(WINDOW_ROUNDS_HASH),)
+WINDOW_SIZE_HASH   := $(call chain_hash,$(WINDOW_ROUNDS_HASH),)
+WINDOW_FINISH_HASH := $(call chain_hash,$(WINDOW_SIZE_HASH),)
 
 WINDOW_VERILOG = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(WINDOW)/design.json)
 WINDOW_ORFS    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
@@ -315,7 +316,7 @@ WINDOW_ORFS    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CO
                  REPORTS_DIR=$(WINDOW)/reports OBJECTS_DIR=$(WINDOW)/objects \
                  VERILOG_FILES="$(WINDOW_VERILOG)" NUM_CORES=$(NUM_CORES)
 
-.PHONY: window-source window-synth eco-window eco-window-rounds window-finish window-signoff \
+.PHONY: window-source window-synth eco-window eco-window-rounds eco-window-size window-finish window-signoff \
         window-checks window-views window-function
 
 window-source: $(WINDOW_STAMPS)/source-$(WINDOW_SOURCE_HASH)
@@ -352,7 +353,7 @@ $(WINDOW_STAMPS)/patch-$(WINDOW_PATCH_HASH): $(STAMPS)/finish-$(FINISH_HASH) $(W
 	touch $@
 
 # Two repair rounds against the extraction with every start cell in place
-# (flow/eco_frozen.tcl), then the final database and GDS
+# (flow/eco_frozen.tcl), a sizing pass, then the final database and GDS
 define window_round
 	$(WINDOW_ORFS) run RUN_SCRIPT=flow/eco_extract.tcl RUN_LOG_NAME_STEM=6_3_extract_$(2) ECO_INPUT=$(1) ECO_SPEF=6_3_$(2)
 	sed 's/^\*C_UNIT 1 PF$$/*C_UNIT 1.12 PF/' $(WINDOW_RESULTS)/6_3_$(2).spef > $(WINDOW_RESULTS)/6_3_$(2)_slow.spef
@@ -360,21 +361,33 @@ define window_round
 	grep -q '^\*C_UNIT 1.12 PF$$' $(WINDOW_RESULTS)/6_3_$(2)_slow.spef
 	grep -q '^\*C_UNIT 0.88 PF$$' $(WINDOW_RESULTS)/6_3_$(2)_fast.spef
 	$(WINDOW_ORFS) run RUN_SCRIPT=flow/eco_frozen.tcl RUN_LOG_NAME_STEM=6_3_eco_$(2) ECO_INPUT=$(1) \
-	  ECO_SPEF=6_3_$(2) ECO_OUTPUT=$(3) ECO_LOG=6_3_eco_$(2).txt \
-	  ECO_START_CELLS=$(abspath $(WINDOW_RESULTS)/eco_window_start_cells.txt)
+	  ECO_SPEF=6_3_$(2) ECO_OUTPUT=$(3) ECO_LOG=6_3_eco_$(2).txt ECO_REPAIR_MODE=$(4) \
+	  ECO_START_CELLS=$(abspath $(WINDOW_RESULTS)/eco_window_start_cells.txt) \
+	  ECO_START_NETS=$(abspath $(WINDOW_RESULTS)/eco_window_start_nets.txt)
 endef
 
 eco-window-rounds: $(WINDOW_STAMPS)/rounds-$(WINDOW_ROUNDS_HASH)
 
 $(WINDOW_STAMPS)/rounds-$(WINDOW_ROUNDS_HASH): $(WINDOW_STAMPS)/patch-$(WINDOW_PATCH_HASH)
 	rm -f $(WINDOW_STAMPS)/rounds-*
-	$(call window_round,6_2_eco_window.odb,first,6_3_eco_first.odb)
-	$(call window_round,6_3_eco_first.odb,second,5_route.odb)
+	$(call window_round,6_2_eco_window.odb,first,6_3_eco_first.odb,full)
+	$(call window_round,6_3_eco_first.odb,second,6_3_eco_second.odb,full)
+	touch $@
+
+# The second round's own repair buffers were sized on nets without wires, so
+# its result is extracted again and the ECO's cells are sized against that
+# extraction before the finish (in run r27 such a net, fanout20440, ended at
+# 1.9 ns of slew).
+eco-window-size: $(WINDOW_STAMPS)/size-$(WINDOW_SIZE_HASH)
+
+$(WINDOW_STAMPS)/size-$(WINDOW_SIZE_HASH): $(WINDOW_STAMPS)/rounds-$(WINDOW_ROUNDS_HASH)
+	rm -f $(WINDOW_STAMPS)/size-*
+	$(call window_round,6_3_eco_second.odb,size,5_route.odb,size)
 	touch $@
 
 window-finish: $(WINDOW_STAMPS)/finish-$(WINDOW_FINISH_HASH)
 
-$(WINDOW_STAMPS)/finish-$(WINDOW_FINISH_HASH): $(WINDOW_STAMPS)/rounds-$(WINDOW_ROUNDS_HASH)
+$(WINDOW_STAMPS)/finish-$(WINDOW_FINISH_HASH): $(WINDOW_STAMPS)/size-$(WINDOW_SIZE_HASH)
 	rm -f $(WINDOW_STAMPS)/finish-*
 	$(WINDOW_ORFS) do-finish
 	$(WINDOW_ORFS) do-gds

@@ -27,7 +27,9 @@ proc report_state {label} {
   report_check_types -max_slew -max_capacitance -violators
 }
 
+source [file join [file dirname [info script]] frozen_repair.tcl]
 report_state "routed, extracted"
+report_new_clock_nets "routed, extracted"
 
 # ----------------------------------------------------------------------------
 # Start state
@@ -71,8 +73,7 @@ global_route -start_incremental
 # Repair
 # ----------------------------------------------------------------------------
 
-source [file join [file dirname [info script]] frozen_repair.tcl]
-frozen_repair $::env(REPORTS_DIR)/$::env(ECO_LOG)
+frozen_repair $::env(REPORTS_DIR)/$::env(ECO_LOG) $::env(ECO_START_NETS) $::env(ECO_REPAIR_MODE)
 report_state "repaired, before routing (new nets without parasitics)"
 
 # ----------------------------------------------------------------------------

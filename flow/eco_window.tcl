@@ -233,154 +233,6 @@ close $patch
 utl::info FLW 978 "patch: [llength $new_leaves] registers and gates, [llength $new_gates] logic cells, $::tie_count ties"
 
 # ----------------------------------------------------------------------------
-# First places of the new cells
-# ----------------------------------------------------------------------------
-
-# Each new cell goes to the mean of the nets it joins, a net counting at the
-# mean of its other pins, so that clusters of new cells settle between the
-# cells they talk to. Reset, scan and clock pins do not pull.
-set new_cells [concat $new_leaves $new_gates]
-foreach inst [$block getInsts] {
-  if {[string match eco_window_tie_* [$inst getName]]} {
-    lappend new_cells $inst
-  }
-}
-set placed [dict create]
-foreach inst $new_cells {
-  dict set placed [$inst getName] 0
-}
-
-proc pin_xy {iterm} {
-  set inst [$iterm getInst]
-  if {[dict exists $::placed [$inst getName]]} {
-    if {![dict get $::placed [$inst getName]]} {
-      return {}
-    }
-    return [dict get $::position [$inst getName]]
-  }
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-set ::placed $placed
-set ::position [dict create]
-set core [$block getCoreArea]
-for {set pass 0} {$pass < 12} {incr pass} {
-  foreach inst $new_cells {
-    set sx 0.0
-    set sy 0.0
-    set count 0
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial]} continue
-      if {[[$iterm getMTerm] getName] in {RESET_B SCE SCD CLK}} continue
-      set nx 0.0
-      set ny 0.0
-      set pins 0
-      foreach other [$net getITerms] {
-        if {[$other getInst] eq $inst} continue
-        set xy [pin_xy $other]
-        if {[llength $xy] == 0} continue
-        set nx [expr {$nx + [lindex $xy 0]}]
-        set ny [expr {$ny + [lindex $xy 1]}]
-        incr pins
-      }
-      if {$pins > 0} {
-        set sx [expr {$sx + $nx / $pins}]
-        set sy [expr {$sy + $ny / $pins}]
-        incr count
-      }
-    }
-    if {$count > 0} {
-      dict set ::position [$inst getName] [list [expr {round($sx / $count)}] [expr {round($sy / $count)}]]
-      dict set ::placed [$inst getName] 1
-    }
-  }
-}
-foreach inst $new_cells {
-  if {![dict get $::placed [$inst getName]]} {
-    utl::error FLW 980 "new cell [$inst getName] has no placed neighbour"
-  }
-  lassign [dict get $::position [$inst getName]] x y
-  set master [$inst getMaster]
-  set x [expr {min(max($x - [$master getWidth] / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
-  set y [expr {min(max($y - [$master getHeight] / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
-  $inst setLocation $x $y
-  $inst setPlacementStatus PLACED
-}
-
-proc centre {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-proc distance {a b} {
-  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
-}
-
-# ----------------------------------------------------------------------------
-# Loads on buffer trees
-# ----------------------------------------------------------------------------
-
-# Every net below the root net through buffers carries the same signal; the
-# load takes the one with the pin nearest to it.
-proc tree_nets {root} {
-  set nets [list $root]
-  set index 0
-  while {$index < [llength $nets]} {
-    set net [lindex $nets $index]
-    incr index
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} continue
-      set inst [$iterm getInst]
-      if {![regexp {^sg13g2_buf_\d+$} [[$inst getMaster] getName]]} continue
-      set output [$inst findITerm X]
-      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
-        lappend nets [$output getNet]
-      }
-    }
-  }
-  return $nets
-}
-
-# A tree net takes at most four new loads, so that a cluster of new
-# registers does not load one reset or shift-enable net.
-set ::added_loads [dict create]
-set ::tree_cache  [dict create]
-
-proc nearest_tree_net {root here} {
-  if {![dict exists $::tree_cache $root]} {
-    dict set ::tree_cache $root [tree_nets $root]
-  }
-  set candidates {}
-  foreach net [dict get $::tree_cache $root] {
-    set nearest 1e18
-    foreach other [$net getITerms] {
-      if {![$other isInputSignal] || ![info exists ::initial([[$other getInst] getName])]} continue
-      set nearest [expr {min($nearest, [distance $here [pin_xy $other]])}]
-    }
-    lappend candidates [list $nearest $net]
-  }
-  foreach candidate [lsort -real -index 0 $candidates] {
-    set net [lindex $candidate 1]
-    if {[llength $candidates] == 1 || ![dict exists $::added_loads $net] || [dict get $::added_loads $net] < 4} {
-      dict incr ::added_loads $net
-      return $net
-    }
-  }
-  return $root
-}
-
-foreach item $::deferred {
-  lassign $item iterm root
-  set best [nearest_tree_net $root [centre [$iterm getInst]]]
-  if {$best ne $root} {
-    $iterm disconnect
-    $iterm connect $best
-  }
-}
-
-# ----------------------------------------------------------------------------
 # Dead logic
 # ----------------------------------------------------------------------------
 
@@ -447,18 +299,223 @@ while {[llength $work] > 0} {
 utl::info FLW 979 "$removed_count cells of the old cones removed"
 
 # ----------------------------------------------------------------------------
+# First places of the new cells
+# ----------------------------------------------------------------------------
+
+# Each new cell goes to the mean of the nets it joins, a net counting at the
+# mean of its other pins, so that clusters of new cells settle between the
+# cells they talk to. Reset, scan and clock pins do not pull, nor do the
+# buffer trees that the new loads are later spread over.
+set new_cells [concat $new_leaves $new_gates]
+foreach inst [$block getInsts] {
+  if {[string match eco_window_tie_* [$inst getName]]} {
+    lappend new_cells $inst
+  }
+}
+set placed [dict create]
+foreach inst $new_cells {
+  dict set placed [$inst getName] 0
+}
+
+proc pin_xy {iterm} {
+  set inst [$iterm getInst]
+  if {[dict exists $::placed [$inst getName]]} {
+    if {![dict get $::placed [$inst getName]]} {
+      return {}
+    }
+    return [dict get $::position [$inst getName]]
+  }
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+set ::placed $placed
+set ::position [dict create]
+set core [$block getCoreArea]
+for {set pass 0} {$pass < 12} {incr pass} {
+  foreach inst $new_cells {
+    set sx 0.0
+    set sy 0.0
+    set count 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial]} continue
+      if {[[$iterm getMTerm] getName] in {RESET_B SET_B SCE SCD CLK}} continue
+      set nx 0.0
+      set ny 0.0
+      set pins 0
+      foreach other [$net getITerms] {
+        if {[$other getInst] eq $inst} continue
+        set xy [pin_xy $other]
+        if {[llength $xy] == 0} continue
+        set nx [expr {$nx + [lindex $xy 0]}]
+        set ny [expr {$ny + [lindex $xy 1]}]
+        incr pins
+      }
+      if {$pins > 0} {
+        set sx [expr {$sx + $nx / $pins}]
+        set sy [expr {$sy + $ny / $pins}]
+        incr count
+      }
+    }
+    if {$count > 0} {
+      dict set ::position [$inst getName] [list [expr {round($sx / $count)}] [expr {round($sy / $count)}]]
+      dict set ::placed [$inst getName] 1
+    }
+  }
+}
+foreach inst $new_cells {
+  if {![dict get $::placed [$inst getName]]} {
+    utl::error FLW 980 "new cell [$inst getName] has no placed neighbour"
+  }
+  lassign [dict get $::position [$inst getName]] x y
+  set master [$inst getMaster]
+  set x [expr {min(max($x - [$master getWidth] / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max($y - [$master getHeight] / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $inst setLocation $x $y
+  $inst setPlacementStatus PLACED
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+# ----------------------------------------------------------------------------
+# Legalization
+# ----------------------------------------------------------------------------
+
+# Only the cells given move; every other placed cell is locked for the call.
+proc legalize {movable} {
+  set free [dict create]
+  foreach inst $movable {
+    dict set free [$inst getName] 1
+  }
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[dict exists $free [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+}
+
+global_connect
+set_placement_padding -global \
+  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
+  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
+legalize $new_cells
+
+# ----------------------------------------------------------------------------
+# Loads on buffer trees
+# ----------------------------------------------------------------------------
+
+# Every net below the root net through buffers and delay cells carries the
+# same signal. A new load takes the nearest start net with fewer than eight
+# loads, and never an input port's own net while a net behind the port's
+# buffer exists, since sign-off wants a buffer between every port and its
+# logic.
+set ::fanout_limit 8
+
+proc tree_nets {root} {
+  set nets [list $root]
+  set index 0
+  while {$index < [llength $nets]} {
+    set net [lindex $nets $index]
+    incr index
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {![regexp {^sg13g2_(buf_\d+|dlygate\w+)$} [[$inst getMaster] getName]]} continue
+      set output [$inst findITerm X]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend nets [$output getNet]
+      }
+    }
+  }
+  return $nets
+}
+
+proc load_count {net} {
+  set count [llength [$net getBTerms]]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+proc nearest_tree_net {root here} {
+  set nets {}
+  foreach net [tree_nets $root] {
+    if {[llength [$net getBTerms]] > 0} continue
+    if {$net ne $root && ![info exists ::connected([$net getName])]} continue
+    lappend nets $net
+  }
+  if {[llength $nets] == 0} {
+    return $root
+  }
+  set candidates {}
+  foreach net $nets {
+    set nearest 1e18
+    foreach other [$net getITerms] {
+      if {[$other getInst] eq "NULL"} continue
+      set nearest [expr {min($nearest, [distance $here [centre [$other getInst]]])}]
+    }
+    lappend candidates [list $nearest $net]
+  }
+  set candidates [lsort -real -index 0 $candidates]
+  foreach candidate $candidates {
+    if {[load_count [lindex $candidate 1]] < $::fanout_limit} {
+      return [lindex $candidate 1]
+    }
+  }
+  utl::warn FLW 960 "no net of the tree of [$root getName] has room, the nearest takes the load"
+  return [lindex $candidates 0 1]
+}
+
+# Reset pins of new registers get buffers of their own below; the other new
+# loads are spread over their trees now that every new cell is legal.
+set reset_roots [dict create]
+foreach item $::deferred {
+  lassign $item iterm root
+  $iterm disconnect
+}
+foreach item $::deferred {
+  lassign $item iterm root
+  if {[[$iterm getMTerm] getName] in {RESET_B SET_B}} {
+    dict set reset_roots $iterm $root
+    continue
+  }
+  $iterm connect [nearest_tree_net $root [centre [$iterm getInst]]]
+}
+
+# ----------------------------------------------------------------------------
 # Clock branches of the new registers
 # ----------------------------------------------------------------------------
 
-# Each register hangs from a leaf of its gate with fewer than eight
-# registers, else from a new leaf under a driver of that gate with fewer
-# than eight leaves, else from a new part: a copy of the gate with the same
-# enable and test inputs, its own driver and its own leaf (specification
-# section 8.5).
+# Registers are grouped by their legal places: a group of at most eight
+# within a half perimeter of 120 um takes an existing leaf with room nearby,
+# else a new leaf under a driver of its gate with fewer than eight leaves
+# within 200 um, else a new part, a copy of the gate with the same enable and
+# test inputs and its own driver and leaf, clocked from a trunk net with
+# room (specification section 8.5).
 set leaf_limit   8
 set driver_limit 8
+set span_limit   [expr {120 * $dbu}]
+set reach_limit  [expr {200 * $dbu}]
 set clock_nets_changed [dict create]
 set ::clock_cell_count 0
+set ::clock_cells {}
 
 proc mangled {name} {
   return [string map {/ _ . _ \\ {} [ _ ] _} $name]
@@ -470,6 +527,7 @@ proc clock_cell {master name xy} {
   $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [expr {$y - [[$inst getMaster] getHeight] / 2}]
   $inst setPlacementStatus PLACED
   ::log_cell added $inst
+  lappend ::clock_cells $inst
   return $inst
 }
 
@@ -501,6 +559,38 @@ proc clock_port {iterm} {
     set net [$input getNet]
   }
   return ""
+}
+
+# The trunk nets of a clock port are those that clock the start gates. A new
+# gate or gate copy takes the nearest one below the fanout limit.
+proc trunk_net_near {source here} {
+  set best ""
+  set best_distance 1e18
+  set fallback ""
+  set fallback_distance 1e18
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![info exists ::initial([$inst getName])]} continue
+    if {![string match sg13g2_*lgcp* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL" || [clock_port [$inst findITerm CLK]] ne $source} continue
+    set gap [distance $here [centre $inst]]
+    if {$gap < $fallback_distance} {
+      set fallback $net
+      set fallback_distance $gap
+    }
+    if {[load_count $net] < $::fanout_limit && $gap < $best_distance} {
+      set best $net
+      set best_distance $gap
+    }
+  }
+  if {$best eq ""} {
+    if {$fallback eq ""} {
+      utl::error FLW 982 "no gate on $source"
+    }
+    utl::warn FLW 962 "no trunk net of $source has room, the nearest takes the gate"
+    return $fallback
+  }
+  return $best
 }
 
 # Roots of a gate: the gate and its copies
@@ -538,31 +628,51 @@ proc register_count {leaf} {
   return [llength [loads_of [[$leaf findITerm X] getNet] sg13g2_sdf*]]
 }
 
-# New gates take the clock net of the nearest gate of their clock port
-foreach gate $new_leaves {
+# Groups of at most max_size entries {item x y} within a half perimeter of
+# max_span, by cuts across the longer side
+proc bisect {entries max_size max_span} {
+  set count [llength $entries]
+  set xs [lmap entry $entries {lindex $entry 1}]
+  set ys [lmap entry $entries {lindex $entry 2}]
+  set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {$count <= 1 || ($count <= $max_size && $width + $height <= $max_span)} {
+    return [list $entries]
+  }
+  set parts [expr {max(2, ($count + $max_size - 1) / $max_size)}]
+  set cut [expr {max(1, min($count - 1, round($count * double($parts / 2) / $parts)))}]
+  set index [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $index $entries]
+  return [concat [bisect [lrange $sorted 0 [expr {$cut - 1}]] $max_size $max_span] \
+                 [bisect [lrange $sorted $cut end] $max_size $max_span]]
+}
+
+proc middle {entries} {
+  set sx 0
+  set sy 0
+  foreach entry $entries {
+    incr sx [lindex $entry 1]
+    incr sy [lindex $entry 2]
+  }
+  return [list [expr {$sx / [llength $entries]}] [expr {$sy / [llength $entries]}]]
+}
+
+proc by_name {a b} {
+  return [string compare [$a getName] [$b getName]]
+}
+
+# New gates
+foreach gate [lsort -command by_name $new_leaves] {
   if {[$gate findITerm GCLK] eq "NULL"} continue
   lassign [dict get $clock_of [plain_name [$gate getName]]] pin kind source
   if {$kind ne "port"} {
     utl::error FLW 981 "gate [$gate getName] is clocked from a gate"
   }
   set here [centre $gate]
-  set best ""
-  foreach inst [$block getInsts] {
-    if {[lsearch -exact $new_leaves $inst] >= 0} continue
-    if {![string match sg13g2_*lgcp* [[$inst getMaster] getName]]} continue
-    if {[clock_port [$inst findITerm CLK]] ne $source} continue
-    set gap [distance $here [centre $inst]]
-    if {$best eq "" || $gap < $best_distance} {
-      set best $inst
-      set best_distance $gap
-    }
-  }
-  if {$best eq ""} {
-    utl::error FLW 982 "no gate on $source for [$gate getName]"
-  }
-  set trunk_net [[$best findITerm CLK] getNet]
+  set trunk_net [trunk_net_near $source $here]
   [$gate findITerm CLK] connect $trunk_net
   dict set clock_nets_changed [$trunk_net getName] 1
+  lappend ::clock_cells $gate
   set name [mangled [$gate getName]]
   set root_net [clock_net ${name}_root0]
   [$gate findITerm GCLK] connect $root_net
@@ -580,9 +690,16 @@ proc new_leaf {driver xy} {
   return $leaf
 }
 
-foreach register [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $new_leaves] {
+# New registers by clock: a gate's name, or a port for the free roots
+set registers_of [dict create]
+foreach register [lsort -command by_name $new_leaves] {
   if {[$register findITerm GCLK] ne "NULL"} continue
   lassign [dict get $clock_of [plain_name [$register getName]]] pin kind source
+  dict lappend registers_of [list $kind $source] $register
+}
+
+dict for {key registers} $registers_of {
+  lassign $key kind source
   if {$kind eq "gate"} {
     set roots [gate_roots [find_inst $source]]
   } else {
@@ -593,82 +710,107 @@ foreach register [lsort -command {apply {{a b} {string compare [$a getName] [$b 
       }
     }
   }
-  set here [centre $register]
-  set leaf ""
-  set leaf_distance 1e18
-  set driver ""
-  set driver_distance 1e18
-  foreach root $roots {
-    foreach candidate [loads_of [[root_output $root] getNet] sg13g2_buf_4] {
-      set leaves [loads_of [[$candidate findITerm X] getNet] sg13g2_buf_2]
-      foreach existing $leaves {
-        set gap [distance $here [centre $existing]]
-        if {[register_count $existing] < $leaf_limit && $gap < $leaf_distance} {
-          set leaf $existing
-          set leaf_distance $gap
+  set pin [lindex [dict get $clock_of [plain_name [[lindex $registers 0] getName]]] 0]
+
+  # Existing leaves with room within half the span limit
+  set rest {}
+  foreach register $registers {
+    set here [centre $register]
+    set leaf ""
+    set leaf_distance [expr {$span_limit / 2}]
+    foreach root $roots {
+      foreach driver [loads_of [[root_output $root] getNet] sg13g2_buf_4] {
+        foreach existing [loads_of [[$driver findITerm X] getNet] sg13g2_buf_2] {
+          set gap [distance $here [centre $existing]]
+          if {[register_count $existing] < $leaf_limit && $gap <= $leaf_distance} {
+            set leaf $existing
+            set leaf_distance $gap
+          }
         }
       }
-      set gap [distance $here [centre $candidate]]
-      if {[llength $leaves] < $driver_limit && $gap < $driver_distance} {
-        set driver $candidate
-        set driver_distance $gap
+    }
+    if {$leaf eq ""} {
+      lappend rest [list $register {*}$here]
+      continue
+    }
+    set leaf_net [[$leaf findITerm X] getNet]
+    [$register findITerm $pin] connect $leaf_net
+    dict set clock_nets_changed [$leaf_net getName] 1
+  }
+  if {[llength $rest] == 0} continue
+
+  # New leaves for the others, by groups of legal places
+  foreach group [bisect $rest $leaf_limit $span_limit] {
+    set here [middle $group]
+    set driver ""
+    set driver_distance $reach_limit
+    foreach root $roots {
+      foreach candidate [loads_of [[root_output $root] getNet] sg13g2_buf_4] {
+        set gap [distance $here [centre $candidate]]
+        if {[llength [loads_of [[$candidate findITerm X] getNet] sg13g2_buf_2]] < $driver_limit \
+              && $gap <= $driver_distance} {
+          set driver $candidate
+          set driver_distance $gap
+        }
       }
     }
-  }
-  # A leaf more than 120 um away is not taken while a driver can take a
-  # leaf of its own, to keep leaf nets short.
-  if {$leaf ne "" && ($leaf_distance <= 120 * $dbu || $driver eq "")} {
-  } elseif {$driver ne ""} {
-    set leaf [new_leaf $driver $here]
-  } else {
-    set gate [lindex $roots 0]
-    set name "[mangled [$gate getName]]_part[llength $roots]"
-    set copy [clock_cell [[$gate getMaster] getName] $name $here]
-    foreach iterm [$gate getITerms] {
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} continue
-      if {$iterm eq [root_output $gate]} continue
-      [$copy findITerm [[$iterm getMTerm] getName]] connect $net
+    if {$driver eq ""} {
+      set gate [lindex $roots 0]
+      set name "[mangled [$gate getName]]_part[llength $roots]"
+      set copy [clock_cell [[$gate getMaster] getName] $name $here]
+      foreach iterm [$gate getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} continue
+        if {$iterm eq [root_output $gate]} continue
+        [$copy findITerm [[$iterm getMTerm] getName]] connect $net
+      }
+      set clock_input [expr {[$copy findITerm CLK] ne "NULL" ? "CLK" : "A"}]
+      if {$clock_input eq "CLK"} {
+        set trunk_net [trunk_net_near [clock_port [$gate findITerm CLK]] $here]
+        [$copy findITerm CLK] disconnect
+        [$copy findITerm CLK] connect $trunk_net
+      } else {
+        set trunk_net [[$copy findITerm A] getNet]
+      }
+      dict set clock_nets_changed [$trunk_net getName] 1
+      set root_net [clock_net ${name}_root]
+      [root_output $copy] connect $root_net
+      set driver [clock_cell sg13g2_buf_4 ${name}_driver $here]
+      [$driver findITerm A] connect $root_net
+      [$driver findITerm X] connect [clock_net ${name}_branch]
+      lappend roots $copy
     }
-    set root_net [clock_net ${name}_root]
-    [root_output $copy] connect $root_net
-    set driver [clock_cell sg13g2_buf_4 ${name}_driver $here]
-    [$driver findITerm A] connect $root_net
-    [$driver findITerm X] connect [clock_net ${name}_branch]
     set leaf [new_leaf $driver $here]
+    set leaf_net [[$leaf findITerm X] getNet]
+    foreach entry $group {
+      [[lindex $entry 0] findITerm $pin] connect $leaf_net
+    }
+    dict set clock_nets_changed [$leaf_net getName] 1
   }
-  set leaf_net [[$leaf findITerm X] getNet]
-  [$register findITerm $pin] connect $leaf_net
-  dict set clock_nets_changed [$leaf_net getName] 1
 }
 
-# New leaves go to the middle of their registers, new drivers to the middle
-# of their leaves, and new gates beside their drivers.
+# New drivers go to the middle of their leaves, and new gates and copies
+# beside their drivers; leaves stay at the middle of their registers.
 proc to_middle {inst output} {
-  set sx 0
-  set sy 0
-  set loads [loads_of [[$inst findITerm $output] getNet] *]
-  foreach load $loads {
-    lassign [centre $load] x y
-    incr sx $x
-    incr sy $y
+  set entries {}
+  foreach load [loads_of [[$inst findITerm $output] getNet] *] {
+    lappend entries [list $load {*}[centre $load]]
   }
-  if {[llength $loads] > 0} {
+  if {[llength $entries] > 0} {
+    lassign [middle $entries] x y
     set master [$inst getMaster]
-    $inst setLocation [expr {$sx / [llength $loads] - [$master getWidth] / 2}] \
-      [expr {$sy / [llength $loads] - [$master getHeight] / 2}]
+    $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
   }
 }
 
-foreach pattern {clkleaf_eco_* *_driver* *} output {X X GCLK} {
-  foreach inst [$block getInsts] {
-    if {[info exists ::initial([$inst getName])] || ![string match $pattern [$inst getName]]} continue
-    if {[$inst findITerm $output] eq "NULL"} continue
-    if {$output eq "GCLK" || [[$inst findITerm $output] getNet] eq "NULL"} {
-      if {$output ne "GCLK"} continue
-    }
-    if {[[[$inst findITerm $output] getNet] getSigType] ne "CLOCK"} continue
-    to_middle $inst $output
+foreach inst $::clock_cells {
+  if {[string match *_driver* [$inst getName]]} {
+    to_middle $inst X
+  }
+}
+foreach inst $::clock_cells {
+  if {[$inst findITerm GCLK] ne "NULL"} {
+    to_middle $inst GCLK
   }
 }
 
@@ -677,8 +819,8 @@ foreach pattern {clkleaf_eco_* *_driver* *} output {X X GCLK} {
 # ----------------------------------------------------------------------------
 
 # A new flip-flop shifts in just ahead of the nearest flip-flop of a chain of
-# its clock, which takes the shift enable and the scan input it had. Each
-# chain of a clock takes an equal share of the new flip-flops.
+# its clock, which takes the scan input it had. Each chain of a clock takes
+# an equal share of the new flip-flops.
 set report [open $::env(ECO_CHAINS_IN) r]
 gets $report
 set chains [dict create]
@@ -699,9 +841,6 @@ foreach register $new_leaves {
   dict lappend new_flops $source $register
 }
 
-# Shift enable from the port through its buffer tree
-set enable_root [[$block findBTerm scan_en] getNet]
-
 dict for {clock registers} $new_flops {
   set members {}
   foreach chain [dict keys $chains] {
@@ -716,7 +855,7 @@ dict for {clock registers} $new_flops {
   foreach chain $members {
     set taken($chain) 0
   }
-  foreach register [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $registers] {
+  foreach register [lsort -command by_name $registers] {
     set here [centre $register]
     set best ""
     foreach chain $members {
@@ -734,7 +873,6 @@ dict for {clock registers} $new_flops {
     }
     set next_input [$best findITerm SCD]
     [$register findITerm SCD] connect [$next_input getNet]
-    [$register findITerm SCE] connect [nearest_tree_net $enable_root $here]
     $next_input disconnect
     $next_input connect [[$register findITerm Q] getNet]
     set order [dict get $chains $best_chain]
@@ -758,25 +896,75 @@ foreach chain [lsort -integer [dict keys $chains]] {
 close $report
 
 # ----------------------------------------------------------------------------
-# Legalization of the new cells
+# Reset and shift-enable buffers
 # ----------------------------------------------------------------------------
 
-global_connect
-set locked {}
-foreach inst [$block getInsts] {
-  if {[info exists ::initial([$inst getName])] && [$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+# The new registers take their reset and shift enable through buffers of
+# their own, one for each group of eight within 120 um, fed from the nearest
+# net of the start trees with room. In run r27 their pins hung on the trees'
+# nets directly, and the repair rebuilt the reset tree around them.
+set enable_root [[$block findBTerm scan_en] getNet]
+set ::pin_buffers {}
+set ::buffer_count 0
+
+proc pin_buffer {kind root pins} {
+  set entries [lmap iterm $pins {list $iterm {*}[centre [$iterm getInst]]}]
+  set here [middle $entries]
+  set name "eco_window_${kind}_buffer_$::buffer_count"
+  set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster sg13g2_buf_2] $name]
+  lassign $here x y
+  $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [expr {$y - [[$inst getMaster] getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+  ::log_cell added $inst
+  incr ::buffer_count
+  [$inst findITerm A] connect [nearest_tree_net $root $here]
+  set net [new_net "${name}_net"]
+  [$inst findITerm X] connect $net
+  foreach iterm $pins {
+    if {[$iterm getNet] ne "NULL"} {
+      $iterm disconnect
+    }
+    $iterm connect $net
+  }
+  lappend ::pin_buffers $inst
+}
+
+set flop_entries {}
+foreach register [lsort -command by_name $new_leaves] {
+  if {[$register findITerm SCD] eq "NULL"} continue
+  lappend flop_entries [list $register {*}[centre $register]]
+}
+foreach group [bisect $flop_entries $leaf_limit $span_limit] {
+  set enable_pins {}
+  set reset_pins [dict create]
+  foreach entry $group {
+    set register [lindex $entry 0]
+    lappend enable_pins [$register findITerm SCE]
+    foreach pin {RESET_B SET_B} {
+      set iterm [$register findITerm $pin]
+      if {$iterm ne "NULL" && [dict exists $reset_roots $iterm]} {
+        dict lappend reset_pins [dict get $reset_roots $iterm] $iterm
+        dict unset reset_roots $iterm
+      }
+    }
+  }
+  pin_buffer sce $enable_root $enable_pins
+  dict for {root pins} $reset_pins {
+    pin_buffer reset $root $pins
   }
 }
-set_placement_padding -global \
-  -left $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT) \
-  -right $::env(CELL_PAD_IN_SITES_DETAIL_PLACEMENT)
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
+dict for {iterm root} $reset_roots {
+  utl::warn FLW 963 "reset pin of [[$iterm getInst] getName] has no buffer group, the nearest tree net takes it"
+  $iterm connect [nearest_tree_net $root [centre [$iterm getInst]]]
 }
-check_placement
+utl::info FLW 964 "[llength $::pin_buffers] reset and shift-enable buffers"
+
+# ----------------------------------------------------------------------------
+# Legalization of the new clock cells and buffers
+# ----------------------------------------------------------------------------
+
+# Registers and logic keep the places that their groups were formed from.
+legalize [concat $::clock_cells $::pin_buffers]
 
 # ----------------------------------------------------------------------------
 # Log of cells and clock nets
@@ -814,6 +1002,16 @@ if {$moved > 0 || $resized > 0} {
   utl::error FLW 986 "the patch moved or resized start cells"
 }
 
+# Start nets, each marked when the patch changed its pins; the repair of
+# every later round edits only the marked ones and the nets the ECO added.
+set handle [open $::env(RESULTS_DIR)/eco_window_start_nets.txt w]
+foreach name [lsort [array names connected]] {
+  set net [$block findNet $name]
+  set touched [expr {$net eq "NULL" || $connected($name) ne [net_pins $net]}]
+  puts $handle "$touched [string map {\\ {}} $name]"
+}
+close $handle
+
 # ----------------------------------------------------------------------------
 # Repair on placement parasitics
 # ----------------------------------------------------------------------------
@@ -844,11 +1042,13 @@ report_tns -digits 3
 report_worst_slack -min -digits 3
 
 source [file join [file dirname [info script]] frozen_repair.tcl]
-frozen_repair $::env(REPORTS_DIR)/eco_window_repair.txt
+report_new_clock_nets "patch, placement parasitics"
+frozen_repair $::env(REPORTS_DIR)/eco_window_repair.txt $::env(RESULTS_DIR)/eco_window_start_nets.txt
 estimate_parasitics -placement
 report_worst_slack -max -digits 3
 report_tns -digits 3
 report_worst_slack -min -digits 3
+report_new_clock_nets "patch repaired, placement parasitics"
 
 # ----------------------------------------------------------------------------
 # Routing of the touched nets

@@ -10,6 +10,20 @@ proc is_start {inst} {
   return [dict exists $::start [string map {\\ {}} [$inst getName]]]
 }
 
+# Registers, clock cells and the reset and shift-enable buffers that the ECO
+# added keep the places that their groups and leaves were formed from.
+proc is_fixed_addition {inst} {
+  if {[[$inst getMaster] isSequential] || [string match eco_window_*_buffer_* [$inst getName]]} {
+    return 1
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # Start cells that changed master: kept where the new master fits the free
 # sites beside them, reverted otherwise. Returns the count kept and the cells
 # reverted; a removed start cell stops the stage.
@@ -41,7 +55,8 @@ proc keep_sites {block log} {
     set fits [expr {[$box xMax] <= [[$block getCoreArea] xMax]}]
     foreach item [dict get $rows [$box yMin]] {
       lassign $item x_min x_max other
-      if {$other ne $inst && [is_start $other] && $x_min < [$box xMax] && $x_max > [$box xMin]} {
+      if {$other ne $inst && $x_min < [$box xMax] && $x_max > [$box xMin] \
+            && ([is_start $other] || [is_fixed_addition $other])} {
         set fits 0
         break
       }
@@ -65,27 +80,87 @@ proc keep_sites {block log} {
   return [list $kept $reverted]
 }
 
-proc frozen_repair {log_path} {
+# Start nets whose pins the patch left as they were are dont_touch during the
+# repair, so that it edits only the nets that the ECO added or changed. In
+# run r27 the rounds rebuilt the reset tree around the new registers' loads.
+proc hold_start_nets {path} {
+  set block [ord::get_db_block]
+  set held {}
+  set handle [open $path]
+  while {[gets $handle line] >= 0} {
+    if {[string index $line 0] ne "0"} continue
+    set net [$block findNet [string map {[ \\[ ] \\]} [string range $line 2 end]]]
+    if {$net eq "NULL" || [$net isDoNotTouch]} continue
+    $net setDoNotTouch 1
+    lappend held $net
+  }
+  close $handle
+  utl::info FLW 965 "[llength $held] start nets held"
+  return $held
+}
+
+# Span and slew of every clock net that the ECO added
+proc report_new_clock_nets {label} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  puts "New clock nets, $label"
+  puts [format "%-52s %5s %9s %9s" net loads "span um" "slew ps"]
+  foreach net [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getNets]] {
+    if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} continue
+    if {![regexp {^(clkleaf_eco_net_|.*_(root|branch)\d*$)} [$net getName]]} continue
+    set xs {}
+    set ys {}
+    set worst 0.0
+    set loads 0
+    foreach iterm [$net getITerms] {
+      set box [[$iterm getInst] getBBox]
+      lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+      lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    foreach pin [get_pins -quiet -of_objects [get_nets -quiet [$net getName]] -filter "direction == input"] {
+      set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    set span [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+                     + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+    puts [format "%-52s %5d %9.1f %9.1f" [$net getName] $loads $span [expr {$worst * 1000.0}]]
+  }
+}
+
+# Mode full: design repair, setup and hold. Mode size: setup repair by
+# sizing only, for the last round's cells on an extraction of their wires.
+proc frozen_repair {log_path nets_path {mode full}} {
   set block [ord::get_db_block]
   set log [open $log_path w]
   puts $log [format "%-10s %-26s %s" action master instance]
+  set held [hold_start_nets $nets_path]
 
   # No cell of the layout is removed, so the resizer keeps every buffer, the
   # axi_clk balance chain among them.
   repair_design_helper
 
+  # Setup is repaired with scan_en held low, as sign-off holds it in the
+  # functional mode. In run r27 the free scan_en left shift-enable paths at
+  # up to -0.69 ns, on which the repair spent its moves.
   # A start cell that the repair gave a wider master keeps it only where the
   # wider cell fits the free sites beside it; otherwise the old master returns
   # and the cell is kept from the next pass, which must then find another
   # move. In the first trial on run r23's layout, 11 of 22 sizings of start
   # cells did not fit, and their reversal took setup from +0.107 to -0.719 ns.
+  set_case_analysis 0 [get_ports scan_en]
+  set setup_args {-setup -skip_buffer_removal}
+  if {$mode eq "size"} {
+    lappend setup_args -sequence sizeup,swap -skip_buffering -skip_gate_cloning
+  }
   set kept 0
   set reverted 0
-  set held {}
+  set fixed {}
   for {set pass 0} {$pass < 4} {incr pass} {
     set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
     if {$setup_slack < 0} {
-      repair_timing_helper -setup -skip_buffer_removal
+      repair_timing_helper {*}$setup_args
     } else {
       utl::info FLW 990 [format "setup met at %+.3f ns, no setup repair" $setup_slack]
     }
@@ -95,25 +170,31 @@ proc frozen_repair {log_path} {
     if {[llength $pass_reverted] == 0} break
     foreach inst $pass_reverted {
       $inst setDoNotTouch 1
-      lappend held $inst
+      lappend fixed $inst
     }
   }
+  unset_case_analysis [get_ports scan_en]
 
+  # Hold with scan_en free, which covers the shift paths
   set_dont_use [get_lib_cells sg13g2_dlygate*]
   repair_timing_helper -hold -skip_buffer_removal
   lassign [keep_sites $block $log] pass_kept pass_reverted
   incr kept $pass_kept
   incr reverted [llength $pass_reverted]
-  foreach inst $held {
+  foreach inst $fixed {
     $inst setDoNotTouch 0
+  }
+  foreach net $held {
+    $net setDoNotTouch 0
   }
   utl::info FLW 992 "$kept start cells resized in place, $reverted sizings reverted"
   global_connect
 
-  # Legalization of the new cells around the locked start cells
+  # Legalization of the cells that the repair added or sized
   set locked {}
   foreach inst [$block getInsts] {
-    if {[is_start $inst] && [$inst getPlacementStatus] eq "PLACED"} {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    if {[is_start $inst] || ([info exists ::before([$inst getName])] && [is_fixed_addition $inst])} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
@@ -128,17 +209,44 @@ proc frozen_repair {log_path} {
   check_placement
 
   set moved 0
+  set fixed_moved 0
+  set added 0
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![info exists ::before($name)]} {
       puts $log [format "%-10s %-26s %s" added [[$inst getMaster] getName] $name]
-    } elseif {[is_start $inst] && [lrange [inst_state $inst] 1 end] ne [lrange $::before($name) 1 end]} {
-      puts $log [format "%-10s %-26s %s" moved [[$inst getMaster] getName] $name]
-      incr moved
+      incr added
+    } elseif {[lrange [inst_state $inst] 1 end] ne [lrange $::before($name) 1 end]} {
+      if {[is_start $inst]} {
+        puts $log [format "%-10s %-26s %s" moved [[$inst getMaster] getName] $name]
+        incr moved
+      } elseif {[is_fixed_addition $inst]} {
+        incr fixed_moved
+      }
     }
   }
   close $log
-  if {$moved > 0} {
-    utl::error FLW 993 "$moved start cells moved"
+  utl::info FLW 966 "$added cells added by the repair ($mode)"
+
+  # Every cell that the repair added sits on nets that the ECO added or changed
+  set held_names [dict create]
+  foreach net $held {
+    dict set held_names [$net getName] 1
+  }
+  set strays 0
+  foreach inst [$block getInsts] {
+    if {[info exists ::before([$inst getName])]} continue
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [dict exists $held_names [[$iterm getNet] getName]]} {
+        utl::warn FLW 967 "[$inst getName] is on the held start net [[$iterm getNet] getName]"
+        incr strays
+      }
+    }
+  }
+  if {$strays > 0} {
+    utl::error FLW 968 "$strays pins of repair cells on start nets that the ECO did not touch"
+  }
+  if {$moved > 0 || $fixed_moved > 0} {
+    utl::error FLW 993 "$moved start cells and $fixed_moved new registers or clock cells moved"
   }
 }
