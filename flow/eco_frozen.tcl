@@ -29,7 +29,7 @@ proc report_state {label} {
 
 source [file join [file dirname [info script]] frozen_repair.tcl]
 report_state "routed, extracted"
-report_new_clock_nets "routed, extracted"
+report_new_clock_nets "routed, extracted" $::env(ECO_START_NETS)
 
 # ----------------------------------------------------------------------------
 # Start state

@@ -1042,13 +1042,13 @@ report_tns -digits 3
 report_worst_slack -min -digits 3
 
 source [file join [file dirname [info script]] frozen_repair.tcl]
-report_new_clock_nets "patch, placement parasitics"
+report_new_clock_nets "patch, placement parasitics" $::env(RESULTS_DIR)/eco_window_start_nets.txt
 frozen_repair $::env(REPORTS_DIR)/eco_window_repair.txt $::env(RESULTS_DIR)/eco_window_start_nets.txt
 estimate_parasitics -placement
 report_worst_slack -max -digits 3
 report_tns -digits 3
 report_worst_slack -min -digits 3
-report_new_clock_nets "patch repaired, placement parasitics"
+report_new_clock_nets "patch repaired, placement parasitics" $::env(RESULTS_DIR)/eco_window_start_nets.txt
 
 # ----------------------------------------------------------------------------
 # Routing of the touched nets

@@ -24,14 +24,20 @@ proc is_fixed_addition {inst} {
   return 0
 }
 
-# Start cells that changed master: kept where the new master fits the free
-# sites beside them, reverted otherwise. Returns the count kept and the cells
-# reverted; a removed start cell stops the stage.
+# Start cells, and the registers, clock cells and pin buffers that the ECO
+# added, that changed master: kept where the new master fits the free sites
+# of its row beside them, reverted otherwise. Returns the count kept and the
+# cells reverted; a removed start cell stops the stage.
 proc keep_sites {block log} {
   set rows [dict create]
   foreach inst [$block getInsts] {
     set box [$inst getBBox]
     dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $inst]
+  }
+  set row_spans [dict create]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend row_spans [$box yMin] [list [$box xMin] [$box xMax]]
   }
   set kept 0
   set reverted {}
@@ -47,12 +53,19 @@ proc keep_sites {block log} {
       }
       continue
     }
-    if {![is_start $inst]} continue
     set old_master [lindex $::before($name) 0]
     set master [[$inst getMaster] getName]
     if {$master eq $old_master} continue
+    if {![is_start $inst] && ![is_fixed_addition $inst]} continue
     set box [$inst getBBox]
-    set fits [expr {[$box xMax] <= [[$block getCoreArea] xMax]}]
+    set fits 0
+    if {[dict exists $row_spans [$box yMin]]} {
+      foreach span [dict get $row_spans [$box yMin]] {
+        if {[$box xMin] >= [lindex $span 0] && [$box xMax] <= [lindex $span 1]} {
+          set fits 1
+        }
+      }
+    }
     foreach item [dict get $rows [$box yMin]] {
       lassign $item x_min x_max other
       if {$other ne $inst && $x_min < [$box xMax] && $x_max > [$box xMin] \
@@ -100,14 +113,20 @@ proc hold_start_nets {path} {
 }
 
 # Span and slew of every clock net that the ECO added
-proc report_new_clock_nets {label} {
+proc report_new_clock_nets {label nets_path} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
+  set start_nets [dict create]
+  set handle [open $nets_path]
+  while {[gets $handle line] >= 0} {
+    dict set start_nets [string range $line 2 end] 1
+  }
+  close $handle
   puts "New clock nets, $label"
   puts [format "%-52s %5s %9s %9s" net loads "span um" "slew ps"]
   foreach net [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getNets]] {
     if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} continue
-    if {![regexp {^(clkleaf_eco_net_|.*_(root|branch)\d*$)} [$net getName]]} continue
+    if {[dict exists $start_nets [string map {\\ {}} [$net getName]]]} continue
     set xs {}
     set ys {}
     set worst 0.0
@@ -175,7 +194,32 @@ proc frozen_repair {log_path nets_path {mode full}} {
   }
   unset_case_analysis [get_ports scan_en]
 
-  # Hold with scan_en free, which covers the shift paths
+  # Every cell that design and setup repair added sits on nets that the ECO
+  # added or changed
+  set held_names [dict create]
+  foreach net $held {
+    dict set held_names [$net getName] 1
+  }
+  set strays 0
+  foreach inst [$block getInsts] {
+    if {[info exists ::before([$inst getName])]} continue
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [dict exists $held_names [[$iterm getNet] getName]]} {
+        utl::warn FLW 967 "[$inst getName] is on the held start net [[$iterm getNet] getName]"
+        incr strays
+      }
+    }
+  }
+  foreach net $held {
+    $net setDoNotTouch 0
+  }
+  if {$strays > 0} {
+    utl::error FLW 968 "$strays pins of repair cells on start nets that the ECO did not touch"
+  }
+
+  # Hold with scan_en free, which covers the shift paths. Start nets are
+  # free here: the new clock loads shift the tree's arrivals a little, and a
+  # start path that then misses hold can only be fixed on its own net.
   set_dont_use [get_lib_cells sg13g2_dlygate*]
   repair_timing_helper -hold -skip_buffer_removal
   lassign [keep_sites $block $log] pass_kept pass_reverted
@@ -184,10 +228,7 @@ proc frozen_repair {log_path nets_path {mode full}} {
   foreach inst $fixed {
     $inst setDoNotTouch 0
   }
-  foreach net $held {
-    $net setDoNotTouch 0
-  }
-  utl::info FLW 992 "$kept start cells resized in place, $reverted sizings reverted"
+  utl::info FLW 992 "$kept start and fixed cells resized in place, $reverted sizings reverted"
   global_connect
 
   # Legalization of the cells that the repair added or sized
@@ -227,25 +268,6 @@ proc frozen_repair {log_path nets_path {mode full}} {
   }
   close $log
   utl::info FLW 966 "$added cells added by the repair ($mode)"
-
-  # Every cell that the repair added sits on nets that the ECO added or changed
-  set held_names [dict create]
-  foreach net $held {
-    dict set held_names [$net getName] 1
-  }
-  set strays 0
-  foreach inst [$block getInsts] {
-    if {[info exists ::before([$inst getName])]} continue
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getNet] ne "NULL" && [dict exists $held_names [[$iterm getNet] getName]]} {
-        utl::warn FLW 967 "[$inst getName] is on the held start net [[$iterm getNet] getName]"
-        incr strays
-      }
-    }
-  }
-  if {$strays > 0} {
-    utl::error FLW 968 "$strays pins of repair cells on start nets that the ECO did not touch"
-  }
   if {$moved > 0 || $fixed_moved > 0} {
     utl::error FLW 993 "$moved start cells and $fixed_moved new registers or clock cells moved"
   }
