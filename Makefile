@@ -542,6 +542,15 @@ VIA_GAPS_DB ?= $(RESULTS)/5_route.odb
 test-via-gaps:
 	VIA_GAPS_DB=$(VIA_GAPS_DB) openroad -no_splash -threads 1 -exit scripts/via_gaps_planted.tcl
 
+# The scan chain tracer on a stitched database as read, with twelve repeaters
+# planted on one scan path, which it must follow, and with one open SCD pin,
+# which it must report
+.PHONY: test-scan-trace
+SCAN_TRACE_DB ?= $(RESULTS)/3_3_place_gp.odb
+
+test-scan-trace:
+	SCAN_TRACE_DB=$(SCAN_TRACE_DB) openroad -no_splash -threads 2 -exit scripts/scan_trace_planted.tcl
+
 # The continuous-integration run: function checks of release 1.1 and of the
 # patched window sources, the flow through global placement, and the checks
 # that hold the placed design to its targets.

@@ -7,6 +7,8 @@
 # if there is one. Writes SCAN_DIR/ewc_scan.v and SCAN_DIR/chains.txt (one
 # line a chain: index, length, inversion).
 
+source [file join [file dirname [file normalize [info script]]] scan_trace.tcl]
+
 read_db $::env(SCAN_DB)
 set block [ord::get_db_block]
 write_verilog $::env(SCAN_DIR)/ewc_scan.v
@@ -14,33 +16,6 @@ write_verilog $::env(SCAN_DIR)/ewc_scan.v
 # ----------------------------------------------------------------------------
 # Tracing
 # ----------------------------------------------------------------------------
-
-# Scan inputs and scan ports reached from a net through buffers, inverters
-# and delay cells, which hold fixing may put on the scan path.
-proc scan_sinks {net inverted depth} {
-  set found {}
-  foreach bterm [$net getBTerms] {
-    if {[string match scan_out* [$bterm getName]]} {
-      lappend found [list port $bterm $inverted]
-    }
-  }
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} continue
-    set inst   [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[[$iterm getMTerm] getName] eq "SCD"} {
-      lappend found [list flop $inst $inverted]
-    } elseif {$depth < 8 && [regexp {^sg13g2_(buf|inv|dlygate)} $master]} {
-      foreach output [$inst getITerms] {
-        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-          set flip [expr {$inverted ^ [string match sg13g2_inv* $master]}]
-          lappend found {*}[scan_sinks [$output getNet] $flip [expr {$depth + 1}]]
-        }
-      }
-    }
-  }
-  return $found
-}
 
 set scan_flops 0
 set plain_flops 0
@@ -65,35 +40,16 @@ for {set index 0} {$index < 8} {incr index} {
     incr failed
     continue
   }
-  set net [$bterm getNet]
-  set inverted 0
-  set length 0
-  set end ""
-  set traced_order($index) {}
-  while {$end eq ""} {
-    set sinks [scan_sinks $net $inverted 0]
-    if {[llength $sinks] != 1} {
-      set end "a net with [llength $sinks] scan sinks ([$net getName])"
-      break
-    }
-    lassign [lindex $sinks 0] kind object inverted
-    if {$kind eq "port"} {
-      set end [$object getName]
-      break
-    }
-    if {[info exists seen([$object getName])]} {
-      set end "a loop at [$object getName]"
-      break
-    }
-    set seen([$object getName]) $index
-    lappend traced_order($index) [$object getName]
-    incr length
-    set net [[$object findITerm Q] getNet]
-  }
+  set trace [trace_chain [$bterm getNet] $index seen]
+  dict with trace {}
+  set traced_order($index) $order
   puts [format "chain %d: %5d flip-flops, scan_in\[%d\] to %s%s" $index $length $index $end \
     [expr {$inverted ? ", inverted" : ""}]]
   if {$end ne "scan_out\[$index\]"} {
     puts "FAIL chain $index ends at $end"
+    foreach note $notes {
+      puts $note
+    }
     incr failed
   }
   puts $chains "$index $length $inverted"
@@ -127,6 +83,14 @@ if {[info exists ::env(SCAN_REPORT)] && [file exists $::env(SCAN_REPORT)]} {
     } elseif {$reported_order($index) ne $traced_order($index)} {
       puts "FAIL chain $index: [llength $traced_order($index)] flip-flops traced,\
         [llength $reported_order($index)] reported, in another order"
+      set position 0
+      while {[lindex $traced_order($index) $position] eq [lindex $reported_order($index) $position]} {
+        incr position
+      }
+      set traced_flop   [lindex $traced_order($index) $position]
+      set reported_flop [lindex $reported_order($index) $position]
+      puts "  first difference at position $position: traced [expr {$traced_flop eq {} ? {none} : $traced_flop}],\
+        reported [expr {$reported_flop eq {} ? {none} : $reported_flop}]"
       incr failed
     }
   }

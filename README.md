@@ -142,7 +142,8 @@ the content of its inputs changes.
 | `make picture` | the layout picture above, from the final database |
 | `make test-function` | bench, coverage and mutants through `signoff` |
 | `make test-via-gaps` | the via-gap detector on a routed database (must be clean) and with one planted pair at the merge distance (must be found) |
-| `make window-signoff` | the window ECO on the final database: patched copy and its synthesis, patch stage, two frozen rounds, finish, `signoff run signoff/ewc_window.toml`, own checks and views, one after another (`make signoff` runs the same steps side by side) |
+| `make test-scan-trace` | the scan chain tracer on a stitched database (every chain whole), with twelve buffers, delay cells and inverters planted on one scan path (must be followed) and with that path's SCD pin left open (must be reported with the dead-end net) |
+| `make window-signoff` | the window ECO on the final database: patched copy and its synthesis, patch stage, two frozen rounds and a sizing pass, finish, `signoff run signoff/ewc_window.toml`, own checks and views, one after another (`make signoff` runs the same steps side by side) |
 | `make window-function` | design, bench, coverage and mutants of the patched copy, as CI runs them |
 | `make compare-lef` | the ECO's abstract against release 1.1's |
 | `make clean` | removes `build/ewc` |
