@@ -19,12 +19,18 @@ foreach corner {slow fast} {
   read_spef -corner $corner $::env(RESULTS_DIR)/$::env(ECO_SPEF)_$corner.spef
 }
 
+# Setup as sign-off's functional mode holds scan_en, then with it free
 proc report_state {label} {
   puts "ECO $label"
+  set_case_analysis 0 [get_ports scan_en]
+  puts "functional mode:"
   report_worst_slack -max -digits 3
   report_tns -digits 3
+  unset_case_analysis [get_ports scan_en]
+  puts "scan_en free:"
+  report_worst_slack -max -digits 3
   report_worst_slack -min -digits 3
-  report_check_types -max_slew -max_capacitance -violators
+  report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
 
 source [file join [file dirname [info script]] frozen_repair.tcl]

@@ -390,10 +390,23 @@ proc distance {a b} {
 # ----------------------------------------------------------------------------
 
 # Only the cells given move; every other placed cell is locked for the call.
+# Registers and clock and pin buffers keep free sites on their right, since
+# they stay locked in the rounds and may only widen in place. In the first
+# trial, new registers that drive long wires were widened against a start
+# neighbour, reverted, and kept 1.5 ns of slew.
 proc legalize {movable} {
   set free [dict create]
+  set padded {}
   foreach inst $movable {
     dict set free [$inst getName] 1
+    set master [[$inst getMaster] getName]
+    if {[regexp {^sg13g2_(s?df|.*lgcp)} $master]} {
+      set_placement_padding -instances [get_cells [$inst getName]] -right 2
+      lappend padded $inst
+    } elseif {[regexp {^sg13g2_buf_} $master]} {
+      set_placement_padding -instances [get_cells [$inst getName]] -right 4
+      lappend padded $inst
+    }
   }
   set locked {}
   foreach inst [[ord::get_db_block] getInsts] {
@@ -404,6 +417,9 @@ proc legalize {movable} {
   detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED
+  }
+  foreach inst $padded {
+    set_placement_padding -instances [get_cells [$inst getName]] -right 0
   }
   check_placement
 }
@@ -841,6 +857,28 @@ foreach register $new_leaves {
   dict lappend new_flops $source $register
 }
 
+# A new flop takes its scan input through a buffer of its own. In the first
+# trial the hold repair stopped on a new flop's scan input hung on a start
+# flop's output (RSZ-3009, no loads to buffer), and the buffer also gives the
+# shift path the delay that its new leaf's later clock asks for.
+set ::pin_buffers {}
+set ::shift_count 0
+
+proc shift_buffer {register net} {
+  set name "eco_window_shift_buffer_$::shift_count"
+  incr ::shift_count
+  set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster sg13g2_buf_1] $name]
+  lassign [centre $register] x y
+  $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [expr {$y - [[$inst getMaster] getHeight] / 2}]
+  $inst setPlacementStatus PLACED
+  ::log_cell added $inst
+  [$inst findITerm A] connect $net
+  set output [new_net "${name}_net"]
+  [$inst findITerm X] connect $output
+  [$register findITerm SCD] connect $output
+  lappend ::pin_buffers $inst
+}
+
 dict for {clock registers} $new_flops {
   set members {}
   foreach chain [dict keys $chains] {
@@ -872,7 +910,7 @@ dict for {clock registers} $new_flops {
       }
     }
     set next_input [$best findITerm SCD]
-    [$register findITerm SCD] connect [$next_input getNet]
+    shift_buffer $register [$next_input getNet]
     $next_input disconnect
     $next_input connect [[$register findITerm Q] getNet]
     set order [dict get $chains $best_chain]
@@ -904,7 +942,6 @@ close $report
 # net of the start trees with room. In run r27 their pins hung on the trees'
 # nets directly, and the repair rebuilt the reset tree around them.
 set enable_root [[$block findBTerm scan_en] getNet]
-set ::pin_buffers {}
 set ::buffer_count 0
 
 proc pin_buffer {kind root pins} {
@@ -957,7 +994,7 @@ dict for {iterm root} $reset_roots {
   utl::warn FLW 963 "reset pin of [[$iterm getInst] getName] has no buffer group, the nearest tree net takes it"
   $iterm connect [nearest_tree_net $root [centre [$iterm getInst]]]
 }
-utl::info FLW 964 "[llength $::pin_buffers] reset and shift-enable buffers"
+utl::info FLW 964 "[llength $::pin_buffers] scan input, reset and shift-enable buffers"
 
 # ----------------------------------------------------------------------------
 # Legalization of the new clock cells and buffers
@@ -1045,9 +1082,12 @@ source [file join [file dirname [info script]] frozen_repair.tcl]
 report_new_clock_nets "patch, placement parasitics" $::env(RESULTS_DIR)/eco_window_start_nets.txt
 frozen_repair $::env(REPORTS_DIR)/eco_window_repair.txt $::env(RESULTS_DIR)/eco_window_start_nets.txt
 estimate_parasitics -placement
+set_case_analysis 0 [get_ports scan_en]
 report_worst_slack -max -digits 3
 report_tns -digits 3
+unset_case_analysis [get_ports scan_en]
 report_worst_slack -min -digits 3
+report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_new_clock_nets "patch repaired, placement parasitics" $::env(RESULTS_DIR)/eco_window_start_nets.txt
 
 # ----------------------------------------------------------------------------

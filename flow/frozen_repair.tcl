@@ -26,7 +26,7 @@ proc is_fixed_addition {inst} {
 
 # Start cells, and the registers, clock cells and pin buffers that the ECO
 # added, that changed master: kept where the new master fits the free sites
-# of its row beside them, reverted otherwise. Returns the count kept and the
+# of its row beside them, outside the macro halos, reverted otherwise. Returns the count kept and the
 # cells reverted; a removed start cell stops the stage.
 proc keep_sites {block log} {
   set rows [dict create]
@@ -38,6 +38,11 @@ proc keep_sites {block log} {
   foreach row [$block getRows] {
     set box [$row getBBox]
     dict lappend row_spans [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+  set blockages {}
+  foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    lappend blockages [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
   set kept 0
   set reverted {}
@@ -64,6 +69,12 @@ proc keep_sites {block log} {
         if {[$box xMin] >= [lindex $span 0] && [$box xMax] <= [lindex $span 1]} {
           set fits 1
         }
+      }
+    }
+    foreach area $blockages {
+      lassign $area x_min y_min x_max y_max
+      if {$x_min < [$box xMax] && $x_max > [$box xMin] && $y_min < [$box yMax] && $y_max > [$box yMin]} {
+        set fits 0
       }
     }
     foreach item [dict get $rows [$box yMin]] {
@@ -221,7 +232,10 @@ proc frozen_repair {log_path nets_path {mode full}} {
   # free here: the new clock loads shift the tree's arrivals a little, and a
   # start path that then misses hold can only be fixed on its own net.
   set_dont_use [get_lib_cells sg13g2_dlygate*]
-  repair_timing_helper -hold -skip_buffer_removal
+  if {[catch {repair_timing_helper -hold -skip_buffer_removal} message]} {
+    utl::warn FLW 969 "hold repair stopped ($message), run again"
+    repair_timing_helper -hold -skip_buffer_removal
+  }
   lassign [keep_sites $block $log] pass_kept pass_reverted
   incr kept $pass_kept
   incr reverted [llength $pass_reverted]
@@ -247,7 +261,7 @@ proc frozen_repair {log_path nets_path {mode full}} {
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
-  check_placement
+  check_placement -verbose
 
   set moved 0
   set fixed_moved 0

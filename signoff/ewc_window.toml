@@ -99,29 +99,6 @@ max    = 0
 start  = "$base/results/6_final.odb"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
-  "_45472_",
-  "_45473_",
-  "_45476_",
-  "_45478_",
-  "_45479_",
-  "_45480_",
-  "_45481_",
-  "_46836_",
-  "_46837_",
-  "_46838_",
-  "_46839_",
-  "_46840_",
-  "_46841_",
-  "_46843_",
-  "_46844_",
-  "_46846_",
-  "_46847_",
-  "_46848_",
-  "_46851_",
-  "_46852_",
-  "_46853_",
-  "_71948_",
-  "_74662_",
   "_75183_",
   "_75184_",
   "_75185_",
@@ -192,17 +169,20 @@ except = [
   "_75276_",
   "_75277_",
   "_75344_",
+  "_75346_",
   "_75348_",
   "_75349_",
   "_75351_",
   "_75352_",
   "_75353_",
+  "_75354_",
   "_75356_",
   "_75358_",
   "_75360_",
   "_75361_",
   "_75362_",
   "_75363_",
+  "_75365_",
   "_75367_",
   "_75368_",
   "_75370_",
@@ -210,7 +190,6 @@ except = [
   "_75372_",
   "_75373_",
   "_75375_",
-  "_75377_",
   "_75379_",
   "_75380_",
   "_75381_",
@@ -224,7 +203,6 @@ except = [
   "_75392_",
   "_75393_",
   "_75394_",
-  "_75396_",
   "_75398_",
   "_75400_",
   "_75401_",
@@ -241,8 +219,8 @@ except = [
   "_75416_",
   "_75417_",
   "_75418_",
-  "_75419_",
   "_75420_",
+  "_75422_",
   "_75424_",
   "_75425_",
   "_75426_",
@@ -264,6 +242,7 @@ except = [
   "_75447_",
   "_75448_",
   "_75449_",
+  "_75451_",
   "_75453_",
   "_75454_",
   "_75455_",
@@ -275,10 +254,9 @@ except = [
   "_75461_",
   "_75462_",
   "_76411_",
-  "hold19879",
-  "place14127",
-  "place14141",
-  "place14160",
+  "place14726",
+  "place16945",
+  "place16947",
   "wire18954",
   "u_control.pending_window[*",
   "u_control.snapshot_window[*",
@@ -289,6 +267,11 @@ except = [
   "clkleaf_eco_*",
   "u_control_u_registers_g_setting_3__*",
   "u_control_u_pending_gate_u_cell_part4*",
+  "u_control_u_pending_gate_u_cell_part5*",
+  "u_control_u_pending_gate_u_cell_part6*",
+  "u_control_u_registers_g_setting_3__g_lane_0__g_used_u_gate_u_cell_part1*",
   "u_pairing_u_gate_limits_u_cell_part1*",
+  "u_pairing_u_gate_limits_u_cell_part2*",
+  "u_pairing_u_gate_limits_u_cell_part3*",
 ]
 reason = "the ECO removes the cells of the old cones that its new cones replace, adds the registers of the column window, and hangs them on new leaves, drivers and clock gates of the tree (flow/eco_window.tcl)"
