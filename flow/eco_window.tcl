@@ -394,18 +394,19 @@ proc distance {a b} {
 # they stay locked in the rounds and may only widen in place. In the first
 # trial, new registers that drive long wires were widened against a start
 # neighbour, reverted, and kept 1.5 ns of slew.
+set ::padded {}
+
 proc legalize {movable} {
   set free [dict create]
-  set padded {}
   foreach inst $movable {
     dict set free [$inst getName] 1
     set master [[$inst getMaster] getName]
     if {[regexp {^sg13g2_(s?df|.*lgcp)} $master]} {
       set_placement_padding -instances [get_cells [$inst getName]] -right 2
-      lappend padded $inst
+      lappend ::padded $inst
     } elseif {[regexp {^sg13g2_buf_} $master]} {
       set_placement_padding -instances [get_cells [$inst getName]] -right 4
-      lappend padded $inst
+      lappend ::padded $inst
     }
   }
   set locked {}
@@ -417,9 +418,6 @@ proc legalize {movable} {
   detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED
-  }
-  foreach inst $padded {
-    set_placement_padding -instances [get_cells [$inst getName]] -right 0
   }
   check_placement
 }
@@ -1000,8 +998,13 @@ utl::info FLW 964 "[llength $::pin_buffers] scan input, reset and shift-enable b
 # Legalization of the new clock cells and buffers
 # ----------------------------------------------------------------------------
 
-# Registers and logic keep the places that their groups were formed from.
+# Registers and logic keep the places that their groups were formed from,
+# and the registers keep their free sites. The padding ends here, so that the
+# repair may fill those sites with cells that can move.
 legalize [concat $::clock_cells $::pin_buffers]
+foreach inst $::padded {
+  set_placement_padding -instances [get_cells [$inst getName]] -right 0
+}
 
 # ----------------------------------------------------------------------------
 # Log of cells and clock nets

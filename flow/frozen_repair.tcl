@@ -205,6 +205,33 @@ proc frozen_repair {log_path nets_path {mode full}} {
   }
   unset_case_analysis [get_ports scan_en]
 
+  # A new register whose wider master did not fit in place drives its net
+  # through a buffer beside it. In the first trial three such registers kept
+  # 1.3 ns of slew on their long nets through both rounds.
+  foreach inst $fixed {
+    if {[is_start $inst] || ![[$inst getMaster] isSequential]} continue
+    set output [$inst findITerm Q]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    set pin [get_pins -quiet [$inst getName]/Q]
+    if {[llength $pin] != 1 || [get_property $pin slew_max] <= 0.8} continue
+    set name "[string map {/ _ . _ \\ {} [ _ ] _ $ _} [$inst getName]]_drive"
+    if {[$block findInst $name] ne "NULL"} continue
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_4] $name]
+    $buffer setLocation {*}[$inst getLocation]
+    $buffer setPlacementStatus PLACED
+    set net [$output getNet]
+    set driven [odb::dbNet_create $block "${name}_net"]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && ![[$iterm getInst] isDoNotTouch]} {
+        $iterm disconnect
+        $iterm connect $driven
+      }
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $driven
+    utl::info FLW 970 "$name drives the net of [$inst getName]"
+  }
+
   # Every cell that design and setup repair added sits on nets that the ECO
   # added or changed
   set held_names [dict create]

@@ -27,7 +27,7 @@ KINDS = [
     ("logic", r"^eco_window_gate_\d+$"),
     ("clock cells", r"^clkleaf_eco_|_driver\d*$|_part\d+$"),
     ("hold cells", r"^hold\d+$"),
-    ("repair buffers", r"^(rebuffer|split|wire|place|fanout|max_cap|max_length|buffer|clone|gate_clone|input|output)\w*\d+$"),
+    ("repair buffers", r"^(rebuffer|split|wire|place|fanout|load_slew|max_cap|max_length|buffer|clone|gate_clone|input|output)\w*\d+$|_drive$"),
 ]
 
 
