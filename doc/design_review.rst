@@ -505,9 +505,66 @@ table, with the answer to each.
      - The ECO stitches its new registers into the scan chains, so the chain-order report of placement no longer matches the stitched chains and their lengths.
      - medium
      - The ECO writes its own chain-order report, the scan check reads it, and the chain table of the integration notes is renewed.
-     - scan check of run r27: fails, chain 0 broken by the first frozen round (open)
+     - scan check of run r31: passes, 5,404 flops on 8 chains, 0 wrong bits (the failure of runs r27 and r29 was the tracer's, finding W6)
    * - E5
      - With the frozen design edited in place, ``make signoff`` would rebuild the new RTL from scratch, and the frozen check would fail on every cell.
      - high
      - The frozen design stays. The change is a patch under ``eco/`` that make applies to a copy, with its own sign-off configuration. The sign-off of the base equals run r23 by the record check.
      - run r27: the base's sign-off gives run r23's figures
+
+5.3 Closing the ECO (release 1.3)
+---------------------------------
+
+Release 1.2's ECO ended open in runs r27 and r29. The causes read from their
+paths and stages, and the fix that the ECO stage now makes for each, are
+given in the following table. Runs r30 to r32 are recorded in
+``runs/r30_r31_window_closure.rst``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 32 38 25
+
+   * - Id
+     - Failing case
+     - Fix
+     - Shown by
+   * - W1
+     - Setup -0.368 ns from ``u_pairing.width_max[0]`` into ``stage6_count[2]``. The window gate was an AND after the 14-bit limit compare, on the record path's worst cone.
+     - The window clears the stage-5 pair flag instead. ``tag_pair[5]`` loads the stage-4 pair and the window compare, and ``outside`` is release 1.1's line again (specification, section 3.11). The patch changes the D pins of four pair registers and no gate of the limit check. Gating at stage 6 or gating ``tag_valid[5]`` is not allowed, as it would set ``marker_sent`` or stop the row and group counters.
+     - run r31: setup +0.135 ns at slow, worst path ``rec_ready`` into ``u_record_fifo.read_pointer[3]``; no endpoint of the limit check misses
+   * - W2
+     - Clock slew 406 ps at typical. New registers were hung on leaves before legalization moved them up to 219 um, and gate copies went on trunk nets already at eight loads.
+     - The new cells are legalized first with every other cell locked. Leaves are then formed from legal places, at most eight registers within 120 um and eight leaves a driver, and a gate copy is clocked from the nearest trunk net with fewer than eight loads. New clock cells are legalized with registers and logic locked, and registers, clock cells and pin buffers stay locked in every later legalization. Each new clock net's loads, span and slew are reported on every extraction. The 162 ps of attempt 3 was on an ``in_window`` register, which W1 removes. Run r28's database was not kept, so that case was not read.
+     - run r31: clock slew 125 ps at typical, 0 of 5,404 pins over; new leaves up to eight registers and 119 um, 164 ps at slow on the first round's extraction
+   * - W3
+     - Recovery -1.254 ns on 65 endpoints. The new reset and shift-enable pins were tapped from the trees' nets, and the rounds' design repair rebuilt the reset tree.
+     - Every group of new registers (at most eight within 120 um) gets its own reset and shift-enable buffer, fed from the nearest start net of the tree with fewer than eight loads. Start nets whose pins the patch left unchanged are dont_touch during design and setup repair, and a repair cell on such a net stops the stage.
+     - run r31: recovery +0.529 ns at slow; frozen check passes with 0 start cells moved
+   * - W4
+     - The rounds' setup repair ran with ``scan_en`` free and spent its moves on shift-enable paths.
+     - Every setup repair of the ECO runs with ``scan_en`` held low, and ``test_mode`` is held low by the functional constraints. Hold repair runs with ``scan_en`` free, which covers the shift paths. The base flow keeps ``scan_en`` free, as the README says.
+     - run r31: the first round's repair reverted 9 sizings and the second 8, against 49 and 48 in run r27
+   * - W5
+     - ``s_axi_awaddr[3]`` to ``[5]`` fed new gates ahead of their port cells.
+     - A new load takes a start net of its signal's buffer tree and never an input port's own net while a net behind the port's buffer or hold cell exists.
+     - run r31: ``port_buffers`` passes, 0 ports
+   * - W6
+     - Scan chain 0 ended after ``tap_lower_rise_q[10]`` after the first frozen round.
+     - The chain was whole. On run r30's first-round database the scan path from that flop to the new register ``u_pairing.column_last[6]`` passes nine repeaters (eight ``sg13g2_buf_1`` hold cells and one ``sg13g2_buf_8``), one more than the tracer followed. The tracer now follows any chain of buffers, inverters and delay cells and names the nets of a break, and ``make test-scan-trace`` shows it following twelve planted repeaters and reporting a planted open. Each new flop also takes its scan input through a buffer of its own.
+     - run r30: the old tracer fails at 680 of 747 flops, the new one traces all 5,408 and the flush passes with 0 wrong bits
+   * - W7
+     - Attempt 3's fix stage was run by hand and never saw DRC, LVS or the frozen check.
+     - The script is removed. The make flow's patch stage, two frozen rounds and sizing pass make the whole change.
+     - run r31: the frozen check, DRC, LVS, antennas and routing pass on the make flow's result
+   * - W8
+     - The last round sized its own new nets without wires, and ``fanout20440`` ended at 1.9 ns of slew.
+     - The second round's result is extracted again, and a sizing pass (``make eco-window-size``) repairs the ECO's cells against that extraction, with setup repair by sizing and pin swaps only.
+     - run r31: electrical checks pass at every corner and mode, worst data slew 0.388 ns against 0.595 ns at slow
+   * - W9
+     - The release run took 5 h 15 min.
+     - ``make signoff`` overlaps the window's synthesis with the base's stages, the base's sign-off, checks and views with the ECO's stages, and the ECO's views and layout checks with its sign-off, at most 15 threads in all, and prints the time of every step.
+     - not yet shown: the release run of release 1.3 is to be made
+   * - W10
+     - With ``--record`` the record check is not applied, so the release run alone did not show the base equal to run r23.
+     - The run compares the ``ewc`` rows of the ``runs/signoff.csv`` that it wrote with the committed file, and runs ``signoff run --release`` for both configurations. A changed figure fails the comparison.
+     - ``scripts/compare_record.py`` fails on a copy with one changed figure; the release run is to be made

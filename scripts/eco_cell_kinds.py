@@ -22,7 +22,7 @@ LOGS = [
 ]
 
 KINDS = [
-    ("reset and shift-enable buffers", r"^eco_window_(reset|sce)_buffer_\d+$"),
+    ("scan input, reset and shift-enable buffers", r"^eco_window_(shift|reset|sce)_buffer_\d+$"),
     ("ties", r"^eco_window_tie_\d+$"),
     ("logic", r"^eco_window_gate_\d+$"),
     ("clock cells", r"^clkleaf_eco_|_driver\d*$|_part\d+$"),
@@ -75,17 +75,17 @@ def main():
         key = (kind_of(name, master), stage)
         table[key] = table.get(key, 0) + 1
     stages = [stage for stage, _ in LOGS]
-    kinds = ["logic", "registers", "clock cells", "reset and shift-enable buffers", "ties",
+    kinds = ["logic", "registers", "clock cells", "scan input, reset and shift-enable buffers", "ties",
              "repair buffers", "hold cells", "other"]
-    print(f"{'Added cells':32s}" + "".join(f"{stage:>14s}" for stage in stages) + f"{'total':>8s}")
+    print(f"{'Added cells':44s}" + "".join(f"{stage:>14s}" for stage in stages) + f"{'total':>8s}")
     for kind in kinds:
         row = [table.get((kind, stage), 0) for stage in stages]
         if sum(row):
-            print(f"{kind:32s}" + "".join(f"{value:14d}" for value in row) + f"{sum(row):8d}")
-    print(f"{'all added':32s}" + "".join(
+            print(f"{kind:44s}" + "".join(f"{value:14d}" for value in row) + f"{sum(row):8d}")
+    print(f"{'all added':44s}" + "".join(
         f"{sum(table.get((kind, stage), 0) for kind in kinds):14d}" for stage in stages) + f"{len(added):8d}")
     for action in ("removed", "resized", "reverted", "moved"):
-        print(f"{action:32s}{counts.get(action, 0):8d}")
+        print(f"{action:44s}{counts.get(action, 0):8d}")
 
 
 if __name__ == "__main__":
