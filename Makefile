@@ -52,7 +52,7 @@ STAMPS  = $(BUILD)/stamps
 RESULTS = $(BUILD)/results
 VIEWS   = $(BUILD)/views
 
-.PHONY: synth floorplan place detail-place cts grt route eco eco-final finish gds views signoff picture \
+.PHONY: synth floorplan place detail-place cts grt route eco eco-final finish gds views signoff picture window-picture \
         check-floorplan early clean
 
 # ----------------------------------------------------------------------------
@@ -287,6 +287,13 @@ picture: $(STAMPS)/finish-$(FINISH_HASH)
 	PICTURE_DB=$(RESULTS)/6_final.odb PICTURE_PNG=doc/layout.png \
 	  timeout 300 xvfb-run -a openroad -gui -no_splash flow/picture.tcl
 	test -s doc/layout.png
+
+# The ECO's final layout with the cells that it added highlighted
+window-picture:
+	PICTURE_DB=$(WINDOW_RESULTS)/6_final.odb PICTURE_PNG=doc/layout_window.png \
+	  PICTURE_START_CELLS=$(WINDOW_RESULTS)/eco_window_start_cells.txt \
+	  timeout 600 xvfb-run -a openroad -gui -no_splash flow/picture.tcl
+	test -s doc/layout_window.png
 
 # ----------------------------------------------------------------------------
 # Release 1.2: column window, an ECO on the signed-off layout

@@ -16,6 +16,21 @@ foreach control {"Instances/Physical/Fill cell" "Nets/Power" "Nets/Ground"} {
   gui::set_display_controls $control visible false
 }
 select -type Inst -name *u_macro -highlight 3
+
+# Cells that an ECO added, when its start cells are given
+if {[info exists ::env(PICTURE_START_CELLS)]} {
+  set start [dict create]
+  set handle [open $::env(PICTURE_START_CELLS)]
+  while {[gets $handle line] >= 0} {
+    dict set start [lindex [split $line] 0] 1
+  }
+  close $handle
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {[dict exists $start $name] || [[$inst getMaster] isFiller]} continue
+    select -type Inst -name [string map {[ ? ] ?} $name] -highlight 1
+  }
+}
 gui::clear_selections
 
 # About 640 pixels across the die

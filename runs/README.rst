@@ -56,6 +56,10 @@ r27    bb13b84 + window gate cell        sign-off    -1.254      -27.58       +0
 r28    as r27, fix stage on its ECO      sign-off    -0.373      -0.377       +0.075    0         n/a    n/a           ``r25_r28_window_eco.rst``
 r29    afed64b (one piece, empty build)  sign-off    +0.068      0            +0.097    0         0      n/a           ``r29_release_1_2.rst``
 r29    afed64b, window ECO               sign-off    -1.254      -27.58       +0.094    0         0      n/a           ``r29_release_1_2.rst``
+r30    6e5f357 flow on r31's base        ECO round   n/a         n/a          n/a       0         n/a    n/a           ``r30_r31_window_closure.rst``
+r31    6e5f357 (base, empty build)       sign-off    +0.068      0            +0.097    0         0      n/a           ``r30_r31_window_closure.rst``
+r31    3368b0d, window ECO               sign-off    +0.135      0            +0.100    0         0      n/a           ``r30_r31_window_closure.rst``
+r32    1e15581, window ECO               sign-off    +0.049      0            +0.101    0         0      n/a           ``r30_r31_window_closure.rst``
 =====  ================================  ==========  ==========  ===========  ========  ========  =====  ============  ==============================
 
 RTL freeze

@@ -6,17 +6,20 @@ finds every edge to 1/64 pixel, measures feature widths and gaps along the row a
 measurements outside the programmed limits. It is hardened flat as one IHP SG13G2 macro (`ewc`) at 142 MHz, with
 about 31,000 logic cells, three profile engines and eight two-port SRAMs.
 
-**Release 1.2: base signed off, ECO open.** Release 1.2 adds the column window (register `COLUMN_WINDOW` at 0x1C,
-`ID` revision 0x02) as a functional ECO on release 1.1's routed layout. Run r29, `make signoff NUM_CORES=8
-SIGNOFF_ARGS=--record` of commit afed64b in one piece from an empty `build/` in a clean clone (5 h 15 min), rebuilt
-release 1.1's layout to SIGNOFF PASS (28 checks, figures equal to run r23), applied the ECO, and built the ECO's views;
-the ECO's sign-off ended **SIGNOFF OPEN** (26 passed; slack, clocks and electrical open, each a row of
-`signoff/pending`), and its scan flush fails on chain 0. The ECO's figures equal those of run r27 (commit 02444fe,
-same flow). After three recorded attempts (`runs/r25_r28_window_eco.rst`) the ECO is **not signed off**.
-Equivalence, RTL check, gate simulation, the frozen check, DRC, LVS, IR drop and both power goals pass on the ECO,
-and its abstract keeps release 1.1's size, 242 pins and obstructions (`make compare-lef`, run r29).
+**Release 1.3 in progress: ECO closed in a trial, release run not made.** Release 1.2 added the column window
+(register `COLUMN_WINDOW` at 0x1C, `ID` revision 0x02) as a functional ECO on release 1.1's routed layout, and its
+sign-off ended open (runs r27 and r29). The ECO stage is reworked at each cause (`doc/design_review.rst`, section
+5.3): the window now clears the stage-5 pair flag, new cells are legalized before their leaves are formed, new
+registers get reset, shift-enable and scan input buffers of their own, untouched start nets are held in repair,
+setup is repaired with `scan_en` held low, and a sizing pass follows the last extraction. In trial run r31 (commit
+3368b0d's ECO stage on a base rebuilt from an empty folder) the ECO's sign-off passed every check, the frozen check
+with 0 start cells moved among them, except the record, which still holds release 1.2's figures, and the pending
+rows that nothing failed under any more; every own check of the ECO passed. Run r32, with the stage of commit 1e15581
+that the release run is to use, failed the record check alone. The release run, one `make signoff
+SIGNOFF_ARGS=--record` of one commit from an empty `build/`, has not been made, so the ECO is **not signed off**
+yet (`runs/r30_r31_window_closure.rst`).
 
-**Release 1.1** (run r23, commit e7be2ba, tag `v1.1`) is signed off, and `make` still rebuilds it unchanged: its RTL,
+**Release 1.1** (run r23, release commit 1bde86e with the flow of e7be2ba) is signed off, and `make` still rebuilds it unchanged: its RTL,
 bench, cases and flow scripts are those of the checkout.
 
 **RTL.** The frozen RTL is that of commit bb13b84 (runs r11 to r27). The window's RTL, bench, case and model changes
@@ -30,15 +33,21 @@ gradient rows GM0, GM1 and GD on the north and south edges, the open-edge table 
 standard cells are grey, and of the routing only the clock tree is drawn, since the signal wires cover the whole core at
 this size. Made by `make picture` (`flow/picture.tcl`).
 
+![Window ECO](doc/layout_window.png)
+
+The window ECO's final layout from trial run r31: the 1,261 cells that the ECO added are highlighted in yellow, over
+release 1.1's cells in grey. Most sit in the control unit's corner (south-east) and in the pairing unit (east), where
+the window's registers and the queue's copies are. Made by `make window-picture` from the ECO's final database.
+
 ## Targets and results
 
 Each figure names the run that made it (records in `runs/`). Run r23 is commit e7be2ba (RTL of commit bb13b84) from an
-empty build folder; run r27 rebuilt it with the same figures. The ECO column gives run r27's sign-off of the window
-ECO (`signoff/ewc_window.toml`). Run r19 (commit 746eda7, release 1.0's layout) is given for comparison.
+empty build folder; runs r27, r29 and r31 rebuilt it with the same figures. The window ECO's row gives trial run r31's
+sign-off of the ECO (`signoff/ewc_window.toml`). Run r19 (commit 746eda7, release 1.0's layout) is given for comparison.
 
 | Target | Specification | r23 | r19 |
 |---|---|---|---|
-| Window ECO (r27) | every check of `signoff/ewc_window.toml` | **not met**: recovery -1.254 ns (65 reset endpoints), setup -0.368 ns (3 endpoints), clock slew 406 ps, 3 ports without buffers; equivalence, frozen, DRC, LVS, power 90.3 mW (clock 12.0 mW) pass | n/a |
+| Window ECO (r31, trial) | every check of `signoff/ewc_window.toml` | met in the trial, not signed off: setup +0.135 ns, recovery +0.529 ns, hold +0.100 ns, clock slew 125 ps, frozen (0 start cells moved), equivalence, DRC, LVS, power 90.3 mW (clock 12.0 mW) pass; the record check fails on release 1.2's recorded figures, which the release run renews | n/a |
 | Main clock, setup | 7.04 ns at slow (1.08 V, 125 C), 5% OCV, 210 ps uncertainty | met, +0.068 ns (`u_engines.g_engine[0].u_engine.tap_upper_rise_q[10]` into `row_upper_q[32]`) | met, +0.058 ns |
 | Hold | met at every corner and mode, 50 ps uncertainty | met: +0.097 ns func and shift at fast (`u_distance.stage2_sector[6]` into `stage3_sector[6]`) | met, +0.010 ns shift at fast |
 | Port budgets | 3.2 / 3.5 / 3.8 / 5.6 ns, resets 7.04 ns | met; port register skew at most 0.311 ns against 0.5 ns in func mode | met; 0.383 ns |
@@ -78,11 +87,15 @@ Closed (run r23):
 
 Open:
 
-- The window ECO of release 1.2 is not signed off (runs r27 and r29, `runs/r25_r28_window_eco.rst`): reset recovery -1.254 ns,
-  setup -0.368 ns, clock slew 406 ps at typical on the new leaves, three AXI address ports feeding new gates ahead of
-  their hold cells, and scan chain 0 broken by the first frozen round. A third attempt (`flow/eco_window_fix.tcl`, run
-  r28, not in the make flow) cleared recovery and the port items and cut the slew to 162 ps, left setup at -0.373 ns,
-  and loaded two trunk leaves past the fanout limit.
+- The window ECO is not signed off: its release run has not been made. Trial run r31 met every check of the ECO's
+  sign-off but the record, which holds release 1.2's figures until a `--record` run renews them, and every own check.
+  The stage that the release run will use (run r32, commit 1e15581) adds a drive buffer for a new register whose wider
+  master does not fit and keeps the registers' free sites through the second legalization; in run r32 its sign-off failed only the record (setup +0.049 ns, recovery +2.166 ns, hold +0.101 ns, clock
+  slew 125 ps), and every own check passed.
+- The frozen rounds' hold repair banned delay cells (a `sg13g2_dlygate4sd3_1` on a long input wire cost setup in run
+  r11), so it stacks `sg13g2_buf_1` cells: 174 hold cells in run r31, most on shift paths into and out of new flops.
+- The ECO's make flow keeps `scan_en` free in design and hold repair, as the base flow does (`SCAN_ENABLE_FREE` in
+  `flow/config.mk`), so shift paths get hold repair; setup repair of the ECO holds it low, as sign-off does.
 - Branches are not balanced against their load: a one-register part reaches its register about 0.3 ns sooner at slow
   than a full part (R24), and gates of one register cost more power than they save (R25, an RTL change). The clock slew
   at register pins doubled to 122 ps, within the 150 ps limit.
@@ -96,27 +109,27 @@ Open:
   rounds correct.
 - The via-gap step reads only routed wires and the power grid, not the cuts inside cells and SRAMs.
 
-The figures in this file come from run r23 on commit e7be2ba and runs r27 and r29 on commits 02444fe and afed64b, unless a column names run
-r19; the documents and scripts are those of the commit that holds this README.
+The figures in this file come from run r23 on commit e7be2ba, runs r27 and r29 on commits 02444fe and afed64b, and
+runs r31 and r32 on commits 3368b0d and 1e15581, unless a column names run r19; the documents and scripts are those
+of the commit that holds this README.
 
 ## Release
 
-Release 1.2 is marked by the annotated tag `v1.2`. Its flow is that of commit afed64b, which run r29 built in one
-piece from an empty folder: release 1.1's base to SIGNOFF PASS with `make checks` and `make views`, then the window
-ECO to SIGNOFF OPEN with its own checks (scan flush failing) and views. The tagged commit adds the run's record only.
-The ECO is not signed off, so release 1.1's views remain the signed-off hand-off; the ECO's views under
-`build/window/views/` carry the window for integration trials.
+Every release is a commit of branch main and builds by checking that commit out and running `make signoff`. The
+releases are given in the following table.
 
-Release 1.1 is marked by the annotated tag `v1.1`. Its flow is that of commit e7be2ba, which run r23 built in one piece
-from an empty folder to SIGNOFF PASS, `make checks` and `make views`; the tagged commit adds the run's records, the
-renewed `runs/signoff.csv`, the layout picture and the view comparison made from that build. On run r23's build,
-`signoff run signoff/ewc.toml --release` (run r24, on commit dba77b1, which differs from the tag in records only) ended
-SIGNOFF PASS with 29 checks passed, the record check finding all 21 figures equal to run r23's
-(`runs/r24_release_check.rst`). The hand-off views are
+| Release | Commit | Run | Sign-off |
+|---|---|---|---|
+| 1.0 | 2069702 | r17, release check r18, rebuild r19 | SIGNOFF PASS, `signoff run --release` PASS (run r18) |
+| 1.1 | 1bde86e (flow of e7be2ba) | r23, release check r24 | base SIGNOFF PASS, `signoff run --release` PASS (run r24) |
+| 1.2 | 6e5f357 (flow of afed64b) | r29 | base SIGNOFF PASS; window ECO SIGNOFF OPEN (recovery, setup, clock slew, port buffers), scan check failing on the tracer's depth |
+| 1.3 | not made | trials r31, r32 | window ECO met every check in trial run r31 but the record; no release run yet |
+
+Release 1.1's views remain the signed-off hand-off. Release 1.2's flow was that of commit afed64b, which run r29 built
+in one piece from an empty folder, and the release commit adds the run's record only. Release 1.1's flow is that of
+commit e7be2ba (run r23); on run r23's build, `signoff run signoff/ewc.toml --release` (run r24) ended SIGNOFF PASS
+with the record check finding all 21 figures equal to run r23's (`runs/r24_release_check.rst`). The hand-off views are
 built under `build/ewc/views/` by `make views`, and `doc/integration.rst` gives their comparison with the layout.
-
-Release 1.0 is commit 2069702, marked by the annotated tag `v1.0`, and builds from that tag as before (runs r17 to
-r19).
 
 ## Building and testing
 
@@ -127,7 +140,7 @@ The test command, which CI runs through `.ci/run`, is:
 It runs the reference model's self-checks, `signoff run signoff/ewc.toml --only lock,design,bench,coverage,mutants`,
 the same for the patched window copy (`make window-function`),
 the flow through global placement, the floorplan, supply and reset checks, and `signoff run --early` on the placed
-database. It took 5 min 27 s on 4 threads here (a clean clone of commit 62ecd5f, empty HOME).
+database. It took 6 min 21 s on 4 threads here (a clean clone of commit a87d8c0, empty HOME, with an 8-thread ECO run beside it).
 
 The main targets are given below. Each stage saves its database under `build/ewc/results/` and is redone only when
 the content of its inputs changes.
