@@ -140,7 +140,7 @@ The test command, which CI runs through `.ci/run`, is:
 It runs the reference model's self-checks, `signoff run signoff/ewc.toml --only lock,design,bench,coverage,mutants`,
 the same for the patched window copy (`make window-function`),
 the flow through global placement, the floorplan, supply and reset checks, and `signoff run --early` on the placed
-database. It took 6 min 21 s on 4 threads here (a clean clone of commit a87d8c0, empty HOME, with an 8-thread ECO run beside it).
+database. It took 7 min 14 s on 8 threads here (a clean clone of commit 264c916, empty HOME).
 
 The main targets are given below. Each stage saves its database under `build/ewc/results/` and is redone only when
 the content of its inputs changes.
