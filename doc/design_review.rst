@@ -154,8 +154,11 @@ The checks that were run on the changed RTL are given in the following table.
    * - ``pix_valid`` to the enable of ``u_snapshot_gate``, routed layout of the frozen RTL, slow, extracted
      - slack 3.44 ns
 
-The extra 16,950 um2 raise the starting utilization from about 51.7% to 52.4%,
-within the 52 +/- 1% that the floorplan check accepts in the frozen outline.
+The extra 16,950 um2 raise the starting utilization in the frozen outline to
+53.1%, as the floorplan check measures it, against the 52% target. The check
+accepts 1.5 points either way, so that a netlist change after the freeze of
+up to about 40,000 um2 of cells still fits the outline while the placed design
+stays under the check's 60% bound.
 The queue's 216 mux selects go on the ``frame_started`` net whose slack is
 given above, so no new critical path is expected. Synthesis, placement and
 sign-off timing of the changed RTL, the crossing, gate-level, equivalence and

@@ -80,7 +80,8 @@ that raises valid keeps it and its data unchanged until the transfer. The
 channel's outputs follow that rule, and the channel never waits for ready
 before raising valid. ``pix_ready`` may fall without a transfer.
 
-``pix_ready`` is low while ``clk`` is in reset, during a flush, and while
+``pix_ready`` is low while ``clk`` is in reset and in the first cycle after it,
+during a flush, and while
 ``stall`` or ``hold`` is set (specification, section 5.1). ``edge_valid`` and
 ``rec_valid`` are low while ``clk`` is in reset, and leave registers.
 
@@ -96,16 +97,17 @@ FIFO stalls the channel, and the reverse.
 3.1 Protocol
 ------------
 
-The slave has one write and one read in flight at most. ``s_axi_awready`` and
-``s_axi_wready`` are high while no write address or write data is held and no
-response is waiting. The address and the data may come in either order or
+The slave has one write and one read in flight at most. ``s_axi_awready`` is
+high while no write address is held and no response is waiting, and
+``s_axi_wready`` while no write data is held and no response is waiting. The address and the data may come in either order or
 together. The register is written at the edge at which the second of the two
 is taken, and ``s_axi_bvalid`` rises after that edge. ``s_axi_arready`` is high
 while no read data is waiting. The read data is sampled at the edge that
 takes the read address, and ``s_axi_rvalid`` rises after that edge.
 
 During a reset of ``axi_clk`` every ready and valid output is low, and the
-readies rise one ``axi_clk`` cycle after the reset ends.
+readies are high from the ``axi_clk`` edge that ends the reset, the second
+after ``axi_rst_n`` rises.
 
 Address bits 7:2 select a register. An address with bits 1:0 not zero, or
 with no register, gives the response DECERR (``2'b11``), read data 0, and no
@@ -170,13 +172,15 @@ A command (``CONTROL.FLUSH``, ``CONTROL.CLEAR`` and the write-1-to-clear
 ``clk`` domain therefore has a whole ``clk`` period.
 
 ``STATUS.FLUSH_BUSY`` reads 1 while a flush is pending or running. ``SOF_ERROR``
-and ``EOL_ERROR`` are set by a marker that does not match the group count
-(specification, section 2.2) and cleared by writing 1.
+and ``EOL_ERROR`` are set at the edge that accepts a group whose marker does
+not match the count (specification, section 2.2) and cleared by writing 1.
 
 The counters are 32 bits wide and wrap. They are cleared by a reset of ``clk``
 and by ``CONTROL.CLEAR``, and not by a reset of ``axi_clk``. ``EDGE_COUNT`` and
 ``RECORD_COUNT`` count one ``clk`` cycle after their map word or record is
-written to the output buffer or the FIFO.
+written to the output buffer or the FIFO. A word is presented from the edge
+that writes it into an empty output buffer, and the FIFO presents a record
+from the edge after the one that writes it, one record a cycle.
 
 3.3 Requests that meet
 ----------------------
@@ -191,14 +195,17 @@ A read and a write of one register taken at the same edge                   the 
 A write to a setting during a frame                                         used from the next frame that starts after the write
 A write at the edge that accepts a frame's first group                      used from the frame after that one
 A counter read while it counts                                              the value at the edge that takes the read address
-A counter event at the edge of ``CONTROL.CLEAR``                            lost; the counter reads 0 after the clear
-``STATUS`` write of 1 at the edge that sets the same bit                    the bit stays set
+A counter event at the edge where ``CONTROL.CLEAR`` acts                    lost; the counter reads 0 after the clear
+``STATUS`` write of 1 that acts at the edge that sets the same bit          the bit stays set
 A flush request during a row                                                the flush starts after the row's last group
 A flush request during a flush                                              ignored
 A reset of ``clk`` during a transfer on any stream                          the transfer is lost, and valid and ready fall
 A reset of ``axi_clk`` during a write or read                               the access is lost, and no response is sent
 A reset of ``clk`` during a flush                                           the flush ends
-A reset of ``axi_clk`` while a flush waits for the row end                  the flush still starts at the row end
+A command that acts before the ``clk`` edge that ends a reset of ``clk``    dropped; one that acts at that edge takes effect one
+                                                                            cycle later
+A reset of ``axi_clk`` while a flush waits for the row end                  the flush still starts at the row end, and
+                                                                            ``CONTROL.FLUSH`` reads 1 until it has ended
 ``COLUMN_WINDOW`` written at the edge that accepts a frame's first group    not included in that frame's copy, used from the next
                                                                             frame that starts after the write
 ``COLUMN_WINDOW`` written during a frame                                    used from the next frame that starts after the write,

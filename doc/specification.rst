@@ -365,7 +365,8 @@ Bits     Field      Meaning
 =======  =========  ===================================================
 31       marker     1
 30:28    reserved   0
-27:16    frame      frame index modulo 4096, 0 for the first frame after a reset of ``clk``
+27:16    frame      frame index modulo 4096, 0 for the first frame after a reset of ``clk``.
+                    ``CONTROL.CLEAR`` leaves it.
 15:0     row        row y modulo 65536
 =======  =========  ===================================================
 
@@ -454,7 +455,8 @@ registers, updated from the live ``edge_ready`` and ``rec_ready``.
 left to issue. It holds every stage upstream of issue and the pixel input.
 
 ``pix_ready`` is high when neither signal is set, no flush is running and
-``clk`` is out of reset.
+``clk`` has been out of reset for one cycle (from the third ``clk`` edge after
+``rst_n`` rises).
 
 5.2 Throughput
 --------------
@@ -478,7 +480,8 @@ and nothing is lost.
 With ``pix_valid``, ``edge_ready`` and ``rec_ready`` held high, the map word of
 a group is presented on ``edge_data`` at most 534 cycles after the group was
 accepted, excluding stall and hold cycles. The number is the same for every
-group, because the map stays a fixed number of groups behind the input.
+group, because the map stays 531 groups behind the input while it runs. While
+``pix_valid`` is low the map runs on until it is 521 groups behind.
 
 6 Clocks, resets and modes
 ==========================
@@ -543,17 +546,17 @@ register with no logic in front of it.
 -----------
 
 The outline follows from 52% starting utilization (synthesized cell area and
-macro area over core area) and an aspect ratio of 1.6:1. It is derived in the
-following table from the synthesis of run r03.
+macro area over core area) and an aspect ratio of 1.6:1. It was sized on the
+row and site grid from the synthesis of run r07, where it gave 52.2%, and has
+been frozen since. The frozen outline is given in the following table.
 
 ====================================================  ===================================
 Item                                                  Value
 ====================================================  ===================================
 Macro area, 7 x (702.83 x 136.97) + 419.95 x 136.97   731,387 um2
-Synthesized cell area                                 649,475 um2
-Core area at 52%                                      2,648,951 um2
-Core on the row and site grid                         2,061.12 x 1,285.20 um
-Die, with a margin of about 10 um                     2,081.30 x 1,308.32 um
+Core, lower-left corner at (10.08, 11.34) um          2,069.28 x 1,288.98 um (2,667,245 um2)
+Die, with a margin of about 10 um                     2,089.79 x 1,313.62 um
+Starting utilization of the current netlist           53.1%
 ====================================================  ===================================
 
 8.2 Macros
@@ -566,21 +569,21 @@ halo. RB0 and RB2 face each other across a 120 um band. OE0 and OE1 face each
 other across a 240 um band, twice the plan's, because no vertical routing
 layer crosses an SRAM: every net between the pairing logic in that band and
 the north-east and south-east regions leaves through the band's west end, and
-at 120 um global routing overflowed there (run r03). The positions are given
-in the following table, from the core's lower-left corner, on the
+at 120 um global routing overflowed there (run r03). The placed positions
+are given in the following table, from the core's lower-left corner, on the
 0.48 x 0.42 um grid.
 
 =====  ===========  ===========  ===========  ===============================
 Macro  x (um)       y (um)       Orientation  Pins face
 =====  ===========  ===========  ===========  ===============================
-RB0    0            1,147.86     R0           south, north-west band
-GM0    763.20       1,147.86     R0           south, centre
-GD     1,526.40     1,147.86     R0           south, centre and north-east
-RB2    0            890.82       MX           north, north-west band
+RB0    0            1,151.64     R0           south, north-west band
+GM0    763.20       1,151.64     R0           south, centre
+GD     1,526.40     1,151.64     R0           south, centre and north-east
+RB2    0            894.60       MX           north, north-west band
 RB1    0            0            MX           north, west region
 GM1    763.20       0            MX           north, centre
-OE1    1,357.92     385.56       MX           north, east band
-OE0    1,357.92     762.72       R0           south, east band
+OE1    1,366.08     387.24       MX           north, east band
+OE0    1,366.08     764.40       R0           south, east band
 =====  ===========  ===========  ===========  ===============================
 
 The regions follow the data flow from west to east. The west region holds the
