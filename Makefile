@@ -22,7 +22,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/
 # A stage is redone when the content of its own inputs or of an earlier
 # stage's inputs changes. Each stamp is named after that hash. The repair
 # margins in flow/cts.mk are read from the floorplan on.
-SYNTH_INPUTS     = $(VERILOG_FILES) flow/config.mk constraints/ewc_func.sdc
+SYNTH_INPUTS     = $(VERILOG_FILES) flow/config.mk flow/clear_arcs.tcl constraints/ewc_func.sdc
 FLOORPLAN_INPUTS = flow/parasitics.tcl flow/tracks.tcl flow/routing_layers.tcl flow/scan.tcl flow/macros.tcl flow/pdn.tcl flow/cts.mk
 PLACE_INPUTS     = flow/pins.tcl flow/scan_stitch.tcl
 DETAIL_INPUTS    =
@@ -558,7 +558,17 @@ SCAN_TRACE_DB ?= $(RESULTS)/3_3_place_gp.odb
 test-scan-trace:
 	SCAN_TRACE_DB=$(SCAN_TRACE_DB) openroad -no_splash -threads 2 -exit scripts/scan_trace_planted.tcl
 
+# The floorplan check's keep-out and chain items on a placed database as read,
+# which must pass, and with a 7 um macro keep-out, an open scan input, an
+# axi_clk flop on a clk chain and a flop off the chains, each of which they
+# must report
+.PHONY: test-floorplan-check
+FLOORPLAN_CHECK_DB ?= $(RESULTS)/3_3_place_gp.odb
+
+test-floorplan-check:
+	CHECK_DB=$(FLOORPLAN_CHECK_DB) openroad -no_splash -threads 2 -exit scripts/check_floorplan_planted.tcl
+
 # The continuous-integration run: function checks of release 1.1 and of the
 # patched window sources, the flow through global placement, and the checks
 # that hold the placed design to its targets.
-ci: test-model test-function window-function place check-floorplan check-supplies check-reset early
+ci: test-model test-function window-function place check-floorplan test-floorplan-check check-supplies check-reset early

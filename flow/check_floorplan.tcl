@@ -2,8 +2,10 @@
 # check_floorplan.tcl: placed design and settings against floorplan targets
 # ============================================================================
 
+source [file join [file dirname [file normalize [info script]]] .. scripts scan_trace.tcl]
+
 set passed 0
-set failed 0
+set failed {}
 
 proc expect {name condition detail} {
   upvar #0 passed passed failed failed
@@ -12,9 +14,199 @@ proc expect {name condition detail} {
     incr passed
   } else {
     puts "FAIL $name: $detail"
-    incr failed
+    lappend failed $name
   }
 }
+
+# ----------------------------------------------------------------------------
+# Keep-outs and chains
+# ----------------------------------------------------------------------------
+
+# The halo is cut off at the core edge, so a side counts as covered where the
+# keep-out reaches that edge.
+proc check_halo {block inst} {
+  set dbu       [$block getDbUnitsPerMicron]
+  set core      [$block getCoreArea]
+  set box       [$inst getBBox]
+  set halo      [expr {10 * $dbu}]
+  set unbounded [expr {[$core dx] + [$core dy]}]
+  set widest    ""
+  foreach blockage [$block getBlockages] {
+    if {[$blockage isSoft] || [$blockage getMaxDensity] > 0} continue
+    set keepout [$blockage getBBox]
+    set margins [list \
+      [expr {[$keepout xMin] <= [$core xMin] ? $unbounded : [$box xMin] - [$keepout xMin]}] \
+      [expr {[$keepout yMin] <= [$core yMin] ? $unbounded : [$box yMin] - [$keepout yMin]}] \
+      [expr {[$keepout xMax] >= [$core xMax] ? $unbounded : [$keepout xMax] - [$box xMax]}] \
+      [expr {[$keepout yMax] >= [$core yMax] ? $unbounded : [$keepout yMax] - [$box yMax]}]]
+    set margin [tcl::mathfunc::min {*}$margins]
+    if {$margin >= 0 && ($widest eq "" || $margin > $widest)} {
+      set widest $margin
+    }
+  }
+  if {$widest eq ""} {
+    expect macro_halo 0 "[$inst getName] has no hard keep-out"
+  } elseif {$widest >= $halo} {
+    expect macro_halo 1 "[$inst getName] has a hard keep-out of 10 um"
+  } else {
+    expect macro_halo 0 [format "%s has a hard keep-out of %.2f um, not 10 um" [$inst getName] \
+      [expr {$widest / double($dbu)}]]
+  }
+}
+
+# One step back from a clock net: the port on it, the net before the clock
+# gate or repeater that drives it, or the reason that there is neither
+proc clock_step {net} {
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      return [list source [$bterm getName]]
+    }
+  }
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    return [list source "undriven net [$net getName]"]
+  }
+  set inst   [$driver getInst]
+  set master [$inst getMaster]
+  set input  NULL
+  if {[string match sg13g2_slgcp_* [$master getName]]} {
+    set input [$inst findITerm CLK]
+  } elseif {[scan_repeater $master]} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal]} {
+        set input $iterm
+      }
+    }
+  }
+  if {$input eq "NULL"} {
+    return [list source [pin_name $driver]]
+  }
+  if {[$input getNet] eq "NULL"} {
+    return [list source "open [pin_name $input]"]
+  }
+  return [list net [$input getNet]]
+}
+
+# Port that clocks a net, or the reason that none does. Results are kept per
+# net in the array named by sources_name.
+proc clock_source {net sources_name} {
+  upvar 1 $sources_name sources
+  set path {}
+  while {![info exists sources([$net getId])]} {
+    lappend path [$net getId]
+    lassign [clock_step $net] kind value
+    if {$kind eq "source"} {
+      set sources([$net getId]) $value
+    } elseif {[$value getId] in $path} {
+      set sources([$net getId]) "a loop at [$value getName]"
+    } else {
+      set net $value
+    }
+  }
+  foreach id $path {
+    set sources($id) $sources([$net getId])
+  }
+  return $sources([$net getId])
+}
+
+# Scan flop, chain, clock and coverage items. Returns the flop names of each
+# chain in shift order.
+proc check_chains {block} {
+  set scan_flops  {}
+  set plain_flops {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isSequential] || [$master isBlock] || [string match *gcp* [$master getName]]} continue
+    if {[$master findMTerm SCD] ne "NULL"} {
+      lappend scan_flops $inst
+    } else {
+      lappend plain_flops "[$inst getName] ([$master getName])"
+    }
+  }
+  if {[llength $plain_flops] == 0} {
+    expect scan_flops 1 "[llength $scan_flops] flip-flops, all with a scan input"
+  } else {
+    expect scan_flops 0 "[llength $plain_flops] flip-flops without a scan input, first [lindex $plain_flops 0]"
+  }
+
+  set in_ports  0
+  set out_ports 0
+  foreach bterm [$block getBTerms] {
+    if {[string match scan_in* [$bterm getName]]} {
+      incr in_ports
+    } elseif {[string match scan_out* [$bterm getName]]} {
+      incr out_ports
+    }
+  }
+
+  set whole  0
+  set twice  0
+  set orders {}
+  for {set index 0} {$index < 8} {incr index} {
+    set bterm [$block findBTerm "scan_in\[$index\]"]
+    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+      expect scan_chain 0 "scan_in\[$index\] is missing"
+      lappend orders {}
+      continue
+    }
+    set trace  [trace_chain [$bterm getNet] $index seen]
+    set length [dict get $trace length]
+    set end    [dict get $trace end]
+    set order  [dict get $trace order]
+    lappend orders $order
+    expect scan_chain [expr {$end eq "scan_out\[$index\]"}] "chain $index: $length flops, scan_in\[$index\] to $end"
+    if {$end eq "scan_out\[$index\]"} {
+      incr whole
+    } else {
+      foreach note [dict get $trace notes] {
+        puts $note
+      }
+    }
+    if {[string match "a loop at *" $end]} {
+      incr twice
+    }
+
+    # Clock of every flop, from its clock pin back to a port
+    set clock  [expr {$index == 7 ? "axi_clk" : "clk"}]
+    set others {}
+    foreach name $order {
+      set pin [[$block findInst $name] findITerm CLK]
+      if {$pin eq "NULL" || [$pin getNet] eq "NULL"} {
+        set source "an open clock pin"
+      } else {
+        set source [clock_source [$pin getNet] sources]
+      }
+      if {$source ne $clock} {
+        lappend others "$name ($source)"
+      }
+    }
+    if {$length == 0} {
+      expect chain_clock 0 "chain $index holds no flops"
+    } elseif {[llength $others] == 0} {
+      expect chain_clock 1 "chain $index: $length flops on $clock"
+    } else {
+      expect chain_clock 0 "chain $index: [llength $others] of $length flops not on $clock, first [lindex $others 0]"
+    }
+  }
+  expect scan_chain_count [expr {$whole == 8 && $in_ports == 8 && $out_ports == 8}] \
+    "$whole whole chains, $in_ports scan_in and $out_ports scan_out ports"
+
+  set off {}
+  foreach inst $scan_flops {
+    if {![info exists seen([$inst getName])]} {
+      lappend off [$inst getName]
+    }
+  }
+  set detail "[llength $scan_flops] scan flops, [llength $off] off the chains, $twice met twice"
+  if {[llength $off] > 0} {
+    append detail ", first off [lindex $off 0]"
+  }
+  expect scan_coverage [expr {[llength $off] == 0 && $twice == 0}] $detail
+  return $orders
+}
+
+# The planted test sources this file for the items above alone.
+if {[info exists check_items_only]} return
 
 # ----------------------------------------------------------------------------
 # Flow settings
@@ -119,18 +311,7 @@ foreach inst $macros {
     expect pin_edge_inward [expr {$orient eq "MX"}] "$name on the south edge is $orient"
   }
 
-  set halo_found 0
-  foreach blockage [$block getBlockages] {
-    set keepout [$blockage getBBox]
-    if {[$blockage isSoft]} continue
-    if {[$keepout xMin] <= max([$core xMin], [$box xMin] - 5 * $dbu) \
-      && [$keepout yMin] <= max([$core yMin], [$box yMin] - 5 * $dbu) \
-      && [$keepout xMax] >= min([$core xMax], [$box xMax] + 5 * $dbu) \
-      && [$keepout yMax] >= min([$core yMax], [$box yMax] + 5 * $dbu)} {
-      set halo_found 1
-    }
-  }
-  expect macro_halo $halo_found "$name has a hard keep-out of at least 5 um"
+  check_halo $block $inst
 }
 
 # Spacing of every pair, and a blockage in the gap of neighbours on an edge
@@ -267,7 +448,13 @@ for {set level $min_layer} {$level <= $max_layer} {incr level} {
 expect routing_layers [expr {[llength $routing] > 0 && [lindex $routing end] eq "Metal5" \
   && [lindex $routing 0] in $signal_layers}] "signal routing on [join $routing {, }]"
 
-puts "$passed passed, $failed failed"
-if {$failed > 0} {
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+check_chains $block
+
+puts "$passed passed, [llength $failed] failed"
+if {[llength $failed] > 0} {
   exit 1
 }

@@ -1,0 +1,95 @@
+# ============================================================================
+# reset_paths.tcl: paths through the reset pins, by domain and port
+# ============================================================================
+#
+# openroad -no_splash -exit scripts/reset_paths.tcl, with PATHS_DB (final
+# database), PATHS_SPEF (an extraction of it), PATHS_CORNER (slow or fast) and
+# PATHS_SDC set. PATHS_DEFAULT=1 switches the clear arcs off again after the
+# SDC is read, as the timer has them by default. Prints one line for each
+# class of path: launch clock, capture clock, register or port.
+
+set platform /opt/orfs/flow/platforms/ihp-sg13g2
+set sram_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
+
+# ----------------------------------------------------------------------------
+# Corner, design and constraints
+# ----------------------------------------------------------------------------
+
+array set cell_suffix {slow slow_1p08V_125C fast fast_1p32V_m40C}
+array set sram_suffix {slow slow_1p08V_125C fast fast_1p32V_m55C}
+set corner $::env(PATHS_CORNER)
+if {![info exists cell_suffix($corner)] || ![file exists $::env(PATHS_SPEF)]} {
+  puts "FAIL corner $corner or extraction $::env(PATHS_SPEF) not found"
+  exit 1
+}
+
+define_corners $corner
+read_liberty -corner $corner $platform/lib/sg13g2_stdcell_$cell_suffix($corner).lib
+foreach sram {RM_IHPSG13_2P_256x32_c2_bm_bist RM_IHPSG13_2P_256x16_c2_bm_bist} {
+  read_liberty -corner $corner $sram_lib/${sram}_$sram_suffix($corner).lib
+}
+read_db $::env(PATHS_DB)
+read_spef -corner $corner $::env(PATHS_SPEF)
+
+set ::clock_tree_built 1
+read_sdc $::env(PATHS_SDC)
+set_propagated_clock [all_clocks]
+if {[info exists ::env(PATHS_DEFAULT)] && $::env(PATHS_DEFAULT)} {
+  set ::sta_preset_clear_arcs_enabled 0
+}
+puts "$::env(PATHS_SDC) at $corner, clear arcs timed: $::sta_preset_clear_arcs_enabled"
+
+# ----------------------------------------------------------------------------
+# Reset pins
+# ----------------------------------------------------------------------------
+
+# A register without a reset has its pin on a tie cell.
+set reset_pins {}
+foreach pin [get_pins -hierarchical */RESET_B] {
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} continue
+  set tied 0
+  foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+    if {[string match *tie* [get_property [get_cells -of_objects $driver] ref_name]]} {
+      set tied 1
+    }
+  }
+  if {!$tied} {
+    lappend reset_pins $pin
+  }
+}
+puts "reset pins on a reset net: [llength $reset_pins]"
+
+# ----------------------------------------------------------------------------
+# Paths by class
+# ----------------------------------------------------------------------------
+
+foreach delay {max min} {
+  array unset count
+  array unset negative
+  array unset worst
+  set paths [find_timing_paths -path_delay $delay -through $reset_pins -corner $corner \
+               -group_path_count 1000000 -endpoint_path_count 1 -unique_paths_to_endpoint]
+  foreach path $paths {
+    set launch  [get_property $path startpoint_clock]
+    set capture [get_property $path endpoint_clock]
+    set end     [get_full_name [get_property $path endpoint]]
+    set kind    [expr {[get_ports -quiet $end] ne "" ? "port" : "register"}]
+    set key     [format "%s to %s %s" [expr {$launch eq "" ? "none" : [get_name $launch]}] \
+                   [expr {$capture eq "" ? "none" : [get_name $capture]}] $kind]
+    set slack   [get_property $path slack]
+    incr count($key)
+    if {$slack < 0} {
+      incr negative($key)
+    }
+    if {![info exists worst($key)] || $slack < [lindex $worst($key) 0]} {
+      set worst($key) [list $slack [get_full_name [get_property $path startpoint]] $end]
+    }
+  }
+  puts [format "%s: %d endpoints behind a reset pin" [expr {$delay eq "max" ? "setup" : "hold"}] [llength $paths]]
+  foreach key [lsort [array names count]] {
+    lassign $worst($key) slack start end
+    puts [format "  %-28s %5d endpoints, %3d negative, worst %+.3f ns from %s to %s" $key $count($key) \
+      [expr {[info exists negative($key)] ? $negative($key) : 0}] $slack $start $end]
+  }
+}
