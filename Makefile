@@ -22,7 +22,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/
 # A stage is redone when the content of its own inputs or of an earlier
 # stage's inputs changes. Each stamp is named after that hash. The repair
 # margins in flow/cts.mk are read from the floorplan on.
-SYNTH_INPUTS     = $(VERILOG_FILES) flow/config.mk flow/clear_arcs.tcl constraints/ewc_func.sdc
+SYNTH_INPUTS     = $(VERILOG_FILES) flow/config.mk constraints/ewc_func.sdc
 FLOORPLAN_INPUTS = flow/parasitics.tcl flow/tracks.tcl flow/routing_layers.tcl flow/scan.tcl flow/macros.tcl flow/pdn.tcl flow/cts.mk
 PLACE_INPUTS     = flow/pins.tcl flow/scan_stitch.tcl
 DETAIL_INPUTS    =
@@ -518,6 +518,17 @@ check-clocks: finish
 
 check-latency:
 	scripts/check_latency.py build/signoff/ewc/report.json
+
+# Paths through the reset pins of the final layout, by launch and capture
+# clock and port, in each mode and corner on sign-off's extraction, with the
+# clear arcs timed. Sign-off does not time them: the constraints leave the
+# clear arcs off, as the timer has them by default.
+.PHONY: reset-paths
+reset-paths: finish
+	status=0; for mode in func shift; do for corner in slow_1p08V_125C fast_1p32V_m40C; do \
+	  PATHS_DB=$(RESULTS)/6_final.odb PATHS_CORNER=$${corner%%_*} PATHS_SPEF=$(SIGNOFF_SPEF)/$$corner.spef \
+	    PATHS_SDC=constraints/ewc_$$mode.sdc openroad -no_splash -threads $(NUM_CORES) -exit scripts/reset_paths.tcl || status=1; \
+	done; done; exit $$status
 
 # Every check runs, and each reports, even after one has failed.
 OWN_CHECKS = check-floorplan check-supplies check-reset check-scan check-clocks check-latency

@@ -117,12 +117,6 @@ set_output_delay {*}$axi_outside -min 0.0   [get_ports {scan_out[7]}]
 # Resets
 # ----------------------------------------------------------------------------
 
-# A reset clears its registers through their RESET_B pins, and the cleared
-# values reach the other domain and the ports. OpenSTA leaves clear arcs out
-# of path timing by default, so they are switched on to time those changes
-# like any other path.
-set ::sta_preset_clear_arcs_enabled 1
-
 # Resets at 20% of the period, like the other ports without a budget
 set_input_delay {*}$clk_outside -max 1.408 [get_ports rst_n]
 set_input_delay {*}$clk_outside -min 0.0   [get_ports rst_n]

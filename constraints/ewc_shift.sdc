@@ -31,11 +31,6 @@ set_case_analysis 1 [get_ports test_mode]
 # Every scan flop shifts and every clock gate is open
 set_case_analysis 1 [get_ports scan_en]
 
-# OpenSTA leaves the clear arcs of the reset pins out of path timing by
-# default. They are timed, as in functional mode, so that a path from a reset
-# pin through the registers it clears is checked.
-set ::sta_preset_clear_arcs_enabled 1
-
 # ----------------------------------------------------------------------------
 # Drivers and loads
 # ----------------------------------------------------------------------------

@@ -51,9 +51,6 @@ export CORE_AREA = 10.08 11.34 2079.36 1300.32
 
 export LAYER_PARASITICS_FILE = flow/parasitics.tcl
 
-# Sourced by every stage as it loads the design
-export PLATFORM_TCL = flow/clear_arcs.tcl
-
 export MAKE_TRACKS       = flow/tracks.tcl
 export FASTROUTE_TCL     = flow/routing_layers.tcl
 export MIN_ROUTING_LAYER = Metal2

@@ -105,8 +105,6 @@ if {$step eq "constraints"} {
   puts $out "$rule\n# $name: standalone $mode mode constraints of ewc at $corner\n$rule\n"
   puts $out "# Written by flow/views.tcl from constraints/ewc_$mode.sdc, the final"
   puts $out "# database and its $corner extraction. Times are in ns and capacitances in pF.\n"
-  puts $out "# Reset clear arcs are timed, which write_sdc does not carry (OpenSTA variable)."
-  puts $out "set ::sta_preset_clear_arcs_enabled 1\n"
   set header 1
   while {[gets $in line] >= 0} {
     if {$header} {

@@ -13,9 +13,8 @@ module ewc_reset_sync (
   logic stage2_n;
 
   // Both edges of the reset are taken on the clock, so the domain enters and
-  // leaves reset on an edge. The registers behind it clear through their reset
-  // pins, and the constraints time those clear arcs into the other domain and
-  // to the ports.
+  // leaves reset on an edge. The registers behind it then clear through their
+  // reset pins, and that change is not timed by the constraints.
   always_ff @(posedge clk) begin
     stage1_n <= reset_in_n;
     stage2_n <= stage1_n;

@@ -4,9 +4,10 @@
 #
 # openroad -no_splash -exit scripts/reset_paths.tcl, with PATHS_DB (final
 # database), PATHS_SPEF (an extraction of it), PATHS_CORNER (slow or fast) and
-# PATHS_SDC set. PATHS_DEFAULT=1 switches the clear arcs off again after the
-# SDC is read, as the timer has them by default. Prints one line for each
-# class of path: launch clock, capture clock, register or port.
+# PATHS_SDC set. The clear arcs of the reset pins are timed, which the
+# constraints leave to the timer's default (off); PATHS_DEFAULT=1 keeps that
+# default. Prints one line for each class of path: launch clock, capture
+# clock, register or port.
 
 set platform /opt/orfs/flow/platforms/ihp-sg13g2
 set sram_lib $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
@@ -34,6 +35,7 @@ read_spef -corner $corner $::env(PATHS_SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(PATHS_SDC)
 set_propagated_clock [all_clocks]
+set ::sta_preset_clear_arcs_enabled 1
 if {[info exists ::env(PATHS_DEFAULT)] && $::env(PATHS_DEFAULT)} {
   set ::sta_preset_clear_arcs_enabled 0
 }
