@@ -75,8 +75,8 @@ the following table.
    * - R10
      - An asynchronous reset of one domain changes registers inside the other domain's setup window, so a frame can be checked against a limit that was never written.
      - high
-     - Both edges of each reset are taken on its clock by the synchronizer, so every change is a timed path.
-     - bench run ``resets``, sign-off timing
+     - Both edges of each reset are taken on its clock by the synchronizer. The registers behind it then clear through their reset pins, and that clear is not timed by sign-off, since the constraints leave OpenSTA's clear arcs off. Timed with them on (run r33, release 1.1's layout, slow corner), the paths into the other domain meet (worst +0.472 ns into ``clk``, +0.960 ns into ``axi_clk``), the ``clk`` reset reaches ``pix_ready``, ``rec_valid`` and ``edge_valid`` up to 1.734 ns late, and 391 paths inside the ``clk`` domain miss by up to 2.511 ns. Open.
+     - bench run ``resets`` (RTL, no delays); ``make reset-paths`` (``scripts/reset_paths.tcl``), run r33
    * - R11
      - A stall before the frame-start bit reaches pairing lets a later write change the limits while the engines keep the old threshold.
      - medium

@@ -60,6 +60,8 @@ r30    6e5f357 flow on r31's base        ECO round   n/a         n/a          n/
 r31    6e5f357 (base, empty build)       sign-off    +0.068      0            +0.097    0         0      n/a           ``r30_r31_window_closure.rst``
 r31    3368b0d, window ECO               sign-off    +0.135      0            +0.100    0         0      n/a           ``r30_r31_window_closure.rst``
 r32    1e15581, window ECO               sign-off    +0.049      0            +0.101    0         0      n/a           ``r30_r31_window_closure.rst``
+r33    f52f88b (clear arcs timed)        sign-off    -2.511      -364         +0.097    0         n/a    n/a           ``r33_r34_reset_clear_arcs.rst``
+r34    e7395ee                           ECO round   -0.657      -15.9        +0.097    n/a       n/a    n/a           ``r33_r34_reset_clear_arcs.rst``
 =====  ================================  ==========  ==========  ===========  ========  ========  =====  ============  ==============================
 
 RTL freeze

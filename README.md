@@ -22,7 +22,8 @@ yet (`runs/r30_r31_window_closure.rst`).
 **Release 1.1** (run r23, release commit 1bde86e with the flow of e7be2ba) is signed off, and `make` still rebuilds it unchanged: its RTL,
 bench, cases and flow scripts are those of the checkout.
 
-**RTL.** The frozen RTL is that of commit bb13b84 (runs r11 to r27). The window's RTL, bench, case and model changes
+**RTL.** The frozen RTL is that of commit bb13b84 (runs r11 to r27), with the comment of the reset synchronizer
+corrected in commit e0f4ea3 (no logic change). The window's RTL, bench, case and model changes
 are `eco/window.patch`, which make applies to a copy in `build/window/src`; they are reviewed in
 `doc/design_review.rst`, section 5.
 
@@ -87,6 +88,14 @@ Closed (run r23):
 
 Open:
 
+- The clear that follows a reset's assertion is not timed by sign-off: the constraints leave OpenSTA's clear arcs off,
+  so only recovery and removal are checked at each reset pin. Timed with them on (`make reset-paths`, run r33, release
+  1.1's layout at slow), the paths into the other domain meet (+0.472 ns into `clk`, +0.960 ns into `axi_clk`), the
+  `clk` reset reaches `pix_ready`, `rec_valid` and `edge_valid` up to 1.734 ns after their output budgets, and 391
+  paths inside the `clk` domain miss by up to 2.511 ns. Timing the clear arcs in every stage of the flow (run r34,
+  commit e7395ee) stopped in the second ECO round, where setup repair crashed on a buffer removal; the constraints and
+  flow went back to release 1.1's (`runs/r33_r34_reset_clear_arcs.rst`, design review R10).
+
 - The window ECO is not signed off: its release run has not been made. Trial run r31 met every check of the ECO's
   sign-off but the record, which holds release 1.2's figures until a `--record` run renews them, and every own check.
   The stage that the release run will use (run r32, commit 1e15581) adds a drive buffer for a new register whose wider
@@ -110,7 +119,7 @@ Open:
 - The via-gap step reads only routed wires and the power grid, not the cuts inside cells and SRAMs.
 
 The figures in this file come from run r23 on commit e7be2ba, runs r27 and r29 on commits 02444fe and afed64b, and
-runs r31 and r32 on commits 3368b0d and 1e15581, unless a column names run r19; the documents and scripts are those
+runs r31 and r32 on commits 3368b0d and 1e15581, runs r33 and r34 on commits f52f88b and e7395ee, unless a column names run r19; the documents and scripts are those
 of the commit that holds this README.
 
 ## Release
@@ -139,8 +148,9 @@ The test command, which CI runs through `.ci/run`, is:
 
 It runs the reference model's self-checks, `signoff run signoff/ewc.toml --only lock,design,bench,coverage,mutants`,
 the same for the patched window copy (`make window-function`),
-the flow through global placement, the floorplan, supply and reset checks, and `signoff run --early` on the placed
-database. It took 7 min 14 s on 8 threads here (a clean clone of commit 264c916, empty HOME).
+the flow through global placement, the floorplan check (outline, utilization, 10 um macro keep-outs, orientation, pin
+sides, routing layers, and the placed design's eight chains with the clock of every flop on them) and its planted
+test, the supply and reset checks, and `signoff run --early` on the placed database. It took 7 min 14 s on 8 threads here (a clean clone of commit 264c916, empty HOME).
 
 The main targets are given below. Each stage saves its database under `build/ewc/results/` and is redone only when
 the content of its inputs changes.
@@ -155,6 +165,8 @@ the content of its inputs changes.
 | `make picture` | the layout picture above, from the final database |
 | `make test-function` | bench, coverage and mutants through `signoff` |
 | `make test-via-gaps` | the via-gap detector on a routed database (must be clean) and with one planted pair at the merge distance (must be found) |
+| `make test-floorplan-check` | the floorplan check's keep-out and chain items on a placed database as read (must pass), and with a 7 um keep-out, an open scan input, an `axi_clk` flop on a `clk` chain and a flop off the chains planted (each must fail) |
+| `make reset-paths` | paths through the reset pins of the final layout with OpenSTA's clear arcs timed, by launch and capture clock and port, in both modes and corners on sign-off's extraction (`scripts/reset_paths.tcl`); a report, since sign-off does not time the clear arcs |
 | `make test-scan-trace` | the scan chain tracer on a stitched database (every chain whole), with twelve buffers, delay cells and inverters planted on one scan path (must be followed) and with that path's SCD pin left open (must be reported with the dead-end net) |
 | `make window-signoff` | the window ECO on the final database: patched copy and its synthesis, patch stage, two frozen rounds and a sizing pass, finish, `signoff run signoff/ewc_window.toml`, own checks and views, one after another (`make signoff` runs the same steps side by side) |
 | `make window-function` | design, bench, coverage and mutants of the patched copy, as CI runs them |
