@@ -150,7 +150,7 @@ It runs the reference model's self-checks, `signoff run signoff/ewc.toml --only 
 the same for the patched window copy (`make window-function`),
 the flow through global placement, the floorplan check (outline, utilization, 10 um macro keep-outs, orientation, pin
 sides, routing layers, and the placed design's eight chains with the clock of every flop on them) and its planted
-test, the supply and reset checks, and `signoff run --early` on the placed database. It took 7 min 14 s on 8 threads here (a clean clone of commit 264c916, empty HOME).
+test, the supply and reset checks, and `signoff run --early` on the placed database. It took 10 min 8 s on 8 threads here (a clean clone of commit e0f4ea3, empty HOME, beside a flow run of 8 threads).
 
 The main targets are given below. Each stage saves its database under `build/ewc/results/` and is redone only when
 the content of its inputs changes.
