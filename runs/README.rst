@@ -62,6 +62,7 @@ r31    3368b0d, window ECO               sign-off    +0.135      0            +0
 r32    1e15581, window ECO               sign-off    +0.049      0            +0.101    0         0      n/a           ``r30_r31_window_closure.rst``
 r33    f52f88b (clear arcs timed)        sign-off    -2.511      -364         +0.097    0         n/a    n/a           ``r33_r34_reset_clear_arcs.rst``
 r34    e7395ee                           ECO round   -0.657      -15.9        +0.097    n/a       n/a    n/a           ``r33_r34_reset_clear_arcs.rst``
+r35    e7395ee, ECO without removal      ECO round   -0.657      -15.9        +0.097    n/a       n/a    n/a           ``r33_r34_reset_clear_arcs.rst``
 =====  ================================  ==========  ==========  ===========  ========  ========  =====  ============  ==============================
 
 RTL freeze

@@ -111,9 +111,26 @@ resets remains untimed by sign-off. The findings for the fix are:
   synchronizer's clock-to-output, the bypass mux and the tree come on top of
   paths that already fill the period, so they need an exception with its
   proof, or the variable must be limited to the crossing and port paths;
-* the ECO rounds must repair setup without buffer removal on a routed
-  database.
+* the ECO rounds must repair setup by sizing alone on a routed database.
 
-A second run with the last item (the ECO rounds with
-``-skip_buffer_removal``, resumed from run r34's routed database) was
-started at 12:51 and had not ended when this record was written.
+4 Run r35: setup repair without buffer removal
+==============================================
+
+Run r35 is run r34's build resumed at the ECO stage (12:51 UTC), with the
+rounds' setup repair given ``-skip_buffer_removal`` (a local commit on top of
+e7395ee, not kept). The rounds read the same slacks as in run r34 (+0.183 ns,
+then -0.657 ns on 39 endpoints), and the second round's repair crashed again
+on its first move, now a buffer insertion:
+
+::
+
+   repair_timing ... -setup -skip_buffer_removal -verbose
+   [INFO RSZ-0100] Repair move sequence: SizeUpMove SwapPinsMove BufferMove CloneMove SplitLoadMove
+    2# grt::GlobalRouter::getPinGridPositions(odb::dbNet*)
+    5# rsz::Rebuffer::rebufferPin(sta::Pin const*)
+    6# rsz::BufferMove::doMove(sta::Path const*, float)
+
+So the ECO rounds can only size on the routed database here, as the
+window's frozen rounds do in their last pass (``-sequence sizeup,swap
+-skip_buffering -skip_gate_cloning``), and the reset branches must be built
+before routing.

@@ -93,8 +93,9 @@ Open:
   1.1's layout at slow), the paths into the other domain meet (+0.472 ns into `clk`, +0.960 ns into `axi_clk`), the
   `clk` reset reaches `pix_ready`, `rec_valid` and `edge_valid` up to 1.734 ns after their output budgets, and 391
   paths inside the `clk` domain miss by up to 2.511 ns. Timing the clear arcs in every stage of the flow (run r34,
-  commit e7395ee) stopped in the second ECO round, where setup repair crashed on a buffer removal; the constraints and
-  flow went back to release 1.1's (`runs/r33_r34_reset_clear_arcs.rst`, design review R10).
+  commit e7395ee) stopped in the second ECO round at -0.657 ns on 39 endpoints, where setup repair crashed on a buffer
+  removal, and on a buffer insertion once removal was skipped (run r35); the constraints and flow went back to release
+  1.1's (`runs/r33_r34_reset_clear_arcs.rst`, design review R10).
 
 - The window ECO is not signed off: its release run has not been made. Trial run r31 met every check of the ECO's
   sign-off but the record, which holds release 1.2's figures until a `--record` run renews them, and every own check.
@@ -119,7 +120,7 @@ Open:
 - The via-gap step reads only routed wires and the power grid, not the cuts inside cells and SRAMs.
 
 The figures in this file come from run r23 on commit e7be2ba, runs r27 and r29 on commits 02444fe and afed64b, and
-runs r31 and r32 on commits 3368b0d and 1e15581, runs r33 and r34 on commits f52f88b and e7395ee, unless a column names run r19; the documents and scripts are those
+runs r31 and r32 on commits 3368b0d and 1e15581, runs r33 to r35 on commits f52f88b and e7395ee, unless a column names run r19; the documents and scripts are those
 of the commit that holds this README.
 
 ## Release
