@@ -52,7 +52,7 @@ STAMPS  = $(BUILD)/stamps
 RESULTS = $(BUILD)/results
 VIEWS   = $(BUILD)/views
 
-.PHONY: synth floorplan place detail-place cts grt route eco eco-final finish gds views signoff picture window-picture \
+.PHONY: synth floorplan place detail-place cts grt route eco eco-final finish gds views signoff picture \
         check-floorplan early clean
 
 # ----------------------------------------------------------------------------
@@ -202,21 +202,17 @@ base-release: $(STAMPS)/finish-$(FINISH_HASH)
 # Steps of make signoff
 # ----------------------------------------------------------------------------
 
-# Every level from an empty build, with the two layouts overlapped: the
-# window's synthesis beside the base's stages, the base's sign-off, checks
-# and views beside the ECO's stages, and the ECO's sign-off beside its views
-# and the checks that read no sign-off output. Each step is a make of its
-# own, logged in build/logs/signoff_STEP.log and timed in
+# The layout from an empty build, then its sign-off, record comparison,
+# release bars and own checks, with the views beside them. Each step is a
+# make of its own, logged in build/logs/signoff_STEP.log and timed in
 # build/stage_times.txt, and a table of the steps ends the run. Every
 # verdict, check, view and comparison counts in the status.
-SIGNOFF_STEPS = base-stages window-synthesis base-verdict base-record base-release base-checks base-views \
-                window-stages window-verdict window-release window-layout-checks window-report-checks \
-                window-views
+SIGNOFF_STEPS = base-stages base-verdict base-record base-release base-checks base-views
 
-# Threads beside a flow stage. A stage keeps NUM_CORES threads in every run,
-# so that its result repeats. Beside one of 8 threads on the 15-core machine,
-# a sign-off run takes 4 jobs, views 2 threads and the own checks one.
-SIDE_JOBS    = 4
+# Threads beside the views on the 15-core machine: a sign-off run takes 8
+# jobs, the views 2 threads and the own checks one. A stage keeps NUM_CORES
+# threads in every run, so that its result repeats.
+SIDE_JOBS    = 8
 SIDE_THREADS = 2
 
 # A step's make runs serially (-j1) and stops at its first error (-S), as
@@ -238,9 +234,6 @@ signoff:
 step-base-stages:
 	$(STEP) base-stages $(SUBMAKE) finish
 
-step-window-synthesis:
-	$(STEP) window-synthesis $(SUBMAKE) window-synth
-
 step-base-verdict: step-base-stages
 	-$(STEP) base-verdict $(SUBMAKE) base-verdict SIGNOFF_JOBS=$(SIDE_JOBS)
 
@@ -258,28 +251,6 @@ step-base-checks: step-base-verdict
 step-base-views: step-base-stages
 	-$(STEP) base-views $(SUBMAKE) views NUM_CORES=$(SIDE_THREADS) -o $(STAMPS)/finish-$(FINISH_HASH)
 
-# The chain up to the ECO's finish, with whatever stages it holds
-step-window-stages: step-base-stages step-window-synthesis
-	$(STEP) window-stages $(SUBMAKE) window-finish
-
-# The ECO's record run rewrites runs/signoff.csv, which the base's comparison
-# and release run read, so it waits for them.
-step-window-verdict: step-window-stages step-base-release
-	-$(STEP) window-verdict $(SUBMAKE) window-verdict
-
-step-window-release: step-window-verdict
-	-$(STEP) window-release $(SUBMAKE) window-release
-
-step-window-layout-checks: step-window-stages
-	-$(STEP) window-layout-checks $(SUBMAKE) window-layout-checks
-
-step-window-report-checks: step-window-verdict
-	-$(STEP) window-report-checks $(SUBMAKE) window-report-checks
-
-step-window-views: step-window-stages
-	-$(STEP) window-views $(SUBMAKE) window-views NUM_CORES=$(SIDE_THREADS) \
-	  -o $(WINDOW_STAMPS)/finish-$(WINDOW_FINISH_HASH)
-
 # Layout picture for the README, from the final database
 # The GUI stays open after an error in the script, so it runs under a
 # time-out.
@@ -288,192 +259,17 @@ picture: $(STAMPS)/finish-$(FINISH_HASH)
 	  timeout 300 xvfb-run -a openroad -gui -no_splash flow/picture.tcl
 	test -s doc/layout.png
 
-# The ECO's final layout with the cells that it added highlighted
-window-picture:
-	PICTURE_DB=$(WINDOW_RESULTS)/6_final.odb PICTURE_PNG=doc/layout_window.png \
-	  PICTURE_START_CELLS=$(WINDOW_RESULTS)/eco_window_start_cells.txt \
-	  timeout 600 xvfb-run -a openroad -gui -no_splash flow/picture.tcl
-	test -s doc/layout_window.png
-
 # ----------------------------------------------------------------------------
-# Release 1.2: column window, an ECO on the signed-off layout
+# Column window ECO
 # ----------------------------------------------------------------------------
 
-# The frozen sources above build release 1.1 unchanged. The window's RTL,
-# bench, case and model changes are eco/window.patch, applied to a copy in
-# build/window/src; build/window/design.json names the copy's files from the
-# project's root, where sign-off reads them.
-WINDOW         = build/window
-WINDOW_SOURCE  = $(WINDOW)/src
-WINDOW_RESULTS = $(WINDOW)/results
-WINDOW_STAMPS  = $(WINDOW)/stamps
-FROZEN_SOURCES = $(VERILOG_FILES) design.json tb/ewc_tb.sv tb/README.rst tests/make_cases.py \
-                 $(sort $(wildcard tests/cases/*)) model/ewc_model.py model/test_ewc_model.py
-
-WINDOW_SOURCE_HASH := $(call chain_hash,,$(FROZEN_SOURCES) eco/window.patch eco/design_json.py)
-WINDOW_SYNTH_HASH  := $(call chain_hash,$(WINDOW_SOURCE_HASH),flow/config.mk constraints/ewc_func.sdc)
-WINDOW_PATCH_HASH  := $(call chain_hash,$(FINISH_HASH)$(WINDOW_SYNTH_HASH),flow/eco_window.tcl flow/eco_patch.py flow/frozen_repair.tcl)
-WINDOW_ROUNDS_HASH := $(call chain_hash,$(WINDOW_PATCH_HASH),flow/eco_frozen.tcl flow/eco_extract.tcl flow/via_gaps.tcl)
-WINDOW_SIZE_HASH   := $(call chain_hash,$(WINDOW_ROUNDS_HASH),)
-WINDOW_FINISH_HASH := $(call chain_hash,$(WINDOW_SIZE_HASH),)
-
-WINDOW_VERILOG = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(WINDOW)/design.json)
-WINDOW_ORFS    = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
-                 WORK_HOME=$(WINDOW) RESULTS_DIR=$(WINDOW_RESULTS) LOG_DIR=$(WINDOW)/logs \
-                 REPORTS_DIR=$(WINDOW)/reports OBJECTS_DIR=$(WINDOW)/objects \
-                 VERILOG_FILES="$(WINDOW_VERILOG)" NUM_CORES=$(NUM_CORES)
-
-.PHONY: window-source window-synth eco-window eco-window-rounds eco-window-size window-finish window-signoff \
-        window-checks window-views window-function
-
-window-source: $(WINDOW_STAMPS)/source-$(WINDOW_SOURCE_HASH)
-
-$(WINDOW_STAMPS)/source-$(WINDOW_SOURCE_HASH):
-	rm -rf $(WINDOW_SOURCE) $(WINDOW_STAMPS)/source-*
-	mkdir -p $(WINDOW_SOURCE) $(WINDOW_STAMPS)
-	cp -r rtl tb tests model design.json $(WINDOW_SOURCE)/
-	patch -p1 -s -d $(WINDOW_SOURCE) --no-backup-if-mismatch < eco/window.patch
-	python3 eco/design_json.py $(WINDOW_SOURCE) > $(WINDOW)/design.json
-	touch $@
-
-# The flow's own synthesis of the changed RTL, which the patch stage reads and
-# the equivalence check proves the layout against
-window-synth: $(WINDOW_STAMPS)/synth-$(WINDOW_SYNTH_HASH)
-
-$(WINDOW_STAMPS)/synth-$(WINDOW_SYNTH_HASH): $(WINDOW_STAMPS)/source-$(WINDOW_SOURCE_HASH)
-	rm -f $(WINDOW_STAMPS)/synth-*
-	$(WINDOW_ORFS) do-yosys-canonicalize do-yosys do-1_synth
-	touch $@
-
-# The patch on release 1.1's final database (flow/eco_window.tcl): new and
-# changed cones from flow/eco_patch.py, dead logic swept, registers on the
-# clock branches and the scan chains, touched nets routed.
-eco-window: $(WINDOW_STAMPS)/patch-$(WINDOW_PATCH_HASH)
-
-$(WINDOW_STAMPS)/patch-$(WINDOW_PATCH_HASH): $(STAMPS)/finish-$(FINISH_HASH) $(WINDOW_STAMPS)/synth-$(WINDOW_SYNTH_HASH)
-	rm -f $(WINDOW_STAMPS)/patch-*
-	cp $(RESULTS)/6_final.odb $(WINDOW_RESULTS)/6_0_base.odb
-	cp $(RESULTS)/6_final.sdc $(RESULTS)/5_route.sdc $(WINDOW_RESULTS)/
-	$(WINDOW_ORFS) run RUN_SCRIPT=flow/eco_window.tcl RUN_LOG_NAME_STEM=6_2_eco_window ECO_INPUT=6_0_base.odb \
-	  ECO_OLD_NETLIST=$(abspath $(RESULTS)/1_2_yosys.v) ECO_NEW_NETLIST=$(abspath $(WINDOW_RESULTS)/1_2_yosys.v) \
-	  ECO_CHAINS_IN=$(abspath $(BUILD)/reports/scan_chains.txt) ECO_OUTPUT=6_2_eco_window.odb
-	touch $@
-
-# Two repair rounds against the extraction with every start cell in place
-# (flow/eco_frozen.tcl), a sizing pass, then the final database and GDS
-define window_round
-	$(WINDOW_ORFS) run RUN_SCRIPT=flow/eco_extract.tcl RUN_LOG_NAME_STEM=6_3_extract_$(2) ECO_INPUT=$(1) ECO_SPEF=6_3_$(2)
-	sed 's/^\*C_UNIT 1 PF$$/*C_UNIT 1.12 PF/' $(WINDOW_RESULTS)/6_3_$(2).spef > $(WINDOW_RESULTS)/6_3_$(2)_slow.spef
-	sed 's/^\*C_UNIT 1 PF$$/*C_UNIT 0.88 PF/' $(WINDOW_RESULTS)/6_3_$(2).spef > $(WINDOW_RESULTS)/6_3_$(2)_fast.spef
-	grep -q '^\*C_UNIT 1.12 PF$$' $(WINDOW_RESULTS)/6_3_$(2)_slow.spef
-	grep -q '^\*C_UNIT 0.88 PF$$' $(WINDOW_RESULTS)/6_3_$(2)_fast.spef
-	$(WINDOW_ORFS) run RUN_SCRIPT=flow/eco_frozen.tcl RUN_LOG_NAME_STEM=6_3_eco_$(2) ECO_INPUT=$(1) \
-	  ECO_SPEF=6_3_$(2) ECO_OUTPUT=$(3) ECO_LOG=6_3_eco_$(2).txt ECO_REPAIR_MODE=$(4) \
-	  ECO_START_CELLS=$(abspath $(WINDOW_RESULTS)/eco_window_start_cells.txt) \
-	  ECO_START_NETS=$(abspath $(WINDOW_RESULTS)/eco_window_start_nets.txt)
-endef
-
-eco-window-rounds: $(WINDOW_STAMPS)/rounds-$(WINDOW_ROUNDS_HASH)
-
-$(WINDOW_STAMPS)/rounds-$(WINDOW_ROUNDS_HASH): $(WINDOW_STAMPS)/patch-$(WINDOW_PATCH_HASH)
-	rm -f $(WINDOW_STAMPS)/rounds-*
-	$(call window_round,6_2_eco_window.odb,first,6_3_eco_first.odb,full)
-	$(call window_round,6_3_eco_first.odb,second,6_3_eco_second.odb,full)
-	touch $@
-
-# The second round's own repair buffers were sized on nets without wires, so
-# its result is extracted again and the ECO's cells are sized against that
-# extraction before the finish (in run r27 such a net, fanout20440, ended at
-# 1.9 ns of slew).
-eco-window-size: $(WINDOW_STAMPS)/size-$(WINDOW_SIZE_HASH)
-
-$(WINDOW_STAMPS)/size-$(WINDOW_SIZE_HASH): $(WINDOW_STAMPS)/rounds-$(WINDOW_ROUNDS_HASH)
-	rm -f $(WINDOW_STAMPS)/size-*
-	$(call window_round,6_3_eco_second.odb,size,5_route.odb,size)
-	touch $@
-
-window-finish: $(WINDOW_STAMPS)/finish-$(WINDOW_FINISH_HASH)
-
-$(WINDOW_STAMPS)/finish-$(WINDOW_FINISH_HASH): $(WINDOW_STAMPS)/size-$(WINDOW_SIZE_HASH)
-	rm -f $(WINDOW_STAMPS)/finish-*
-	$(WINDOW_ORFS) do-finish
-	$(WINDOW_ORFS) do-gds
-	touch $@
-
-# Sign-off of the ECO, then the project's own checks and the views on its
-# database
-window-signoff: $(WINDOW_STAMPS)/finish-$(WINDOW_FINISH_HASH)
-	$(MAKE) --no-print-directory window-verdict; verdict=$$?; \
-	  $(MAKE) --no-print-directory window-checks; checks=$$?; \
-	  $(MAKE) --no-print-directory window-views; views=$$?; \
-	  exit $$(( verdict || checks || views ))
-
-.PHONY: window-verdict window-release window-layout-checks window-report-checks
-
-window-verdict: $(WINDOW_STAMPS)/finish-$(WINDOW_FINISH_HASH)
-	signoff run signoff/ewc_window.toml --out build/signoff/ewc_window -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
-
-# The release bars, as for the base
-window-release: $(WINDOW_STAMPS)/finish-$(WINDOW_FINISH_HASH)
-	signoff run signoff/ewc_window.toml --release --out build/signoff/ewc_window_release -j $(SIGNOFF_JOBS)
-
-# Checks of the layout alone, which can run beside the ECO's sign-off, and
-# those that read its extraction and report
-WINDOW_LAYOUT_CHECKS = check-floorplan window-check-supplies window-check-reset window-check-scan
-WINDOW_REPORT_CHECKS = window-check-clocks window-check-latency
-
-window-checks:        WINDOW_CHECKS = $(WINDOW_LAYOUT_CHECKS) $(WINDOW_REPORT_CHECKS)
-window-layout-checks: WINDOW_CHECKS = $(WINDOW_LAYOUT_CHECKS)
-window-report-checks: WINDOW_CHECKS = $(WINDOW_REPORT_CHECKS)
-
-window-checks window-layout-checks window-report-checks: $(WINDOW_STAMPS)/finish-$(WINDOW_FINISH_HASH)
-	status=0; results=""; \
-	for check in $(WINDOW_CHECKS); do \
-	  if $(MAKE) --no-print-directory $$check; then results="$$results\nPASS $$check"; \
-	  else results="$$results\nFAIL $$check"; status=1; fi; \
-	done; printf "\nOwn checks of the ECO:$$results\n"; exit $$status
-
-.PHONY: window-check-supplies window-check-reset window-check-scan window-check-clocks window-check-latency
-
-window-check-supplies:
-	CHECK_DB=$(WINDOW_RESULTS)/6_final.odb openroad -no_splash -exit scripts/check_supplies.tcl
-
-window-check-reset: $(WINDOW_STAMPS)/synth-$(WINDOW_SYNTH_HASH)
-	RESET_CHECK_DESIGN=$(WINDOW)/design.json RESET_CHECK_NETLIST=$(CURDIR)/$(WINDOW_RESULTS)/1_2_yosys.v \
-	  RESET_CHECK_DIR=$(CURDIR)/build/checks/window_reset scripts/check_reset.sh
-
-window-check-scan:
-	SCAN_REPORT=$(CURDIR)/$(WINDOW)/reports/scan_chains.txt SCAN_CHECK_DIR=$(CURDIR)/build/checks/window_scan \
-	  scripts/check_scan.sh $(WINDOW_RESULTS)/6_final.odb
-
-window-check-clocks:
-	status=0; \
-	for corner in slow_1p08V_125C fast_1p32V_m40C; do \
-	  CHECK_DB=$(WINDOW_RESULTS)/6_final.odb CHECK_CORNER=$${corner%%_*} \
-	    CHECK_SPEF=build/signoff/ewc_window/parasitics/$$corner.spef \
-	    openroad -no_splash -exit scripts/check_clocks.tcl || status=1; \
-	done; exit $$status
-
-window-check-latency:
-	scripts/check_latency.py build/signoff/ewc_window/report.json
-
-# Views of the ECO's database, made by the rules of flow/views.mk on the
-# window's folder
-# The finish stamp is taken as made (-o), since its rule would otherwise
-# rebuild release 1.1's stages in the window's folder, as it did in run r27.
-window-views: $(WINDOW_STAMPS)/finish-$(WINDOW_FINISH_HASH)
-	$(MAKE) --no-print-directory views BUILD=$(WINDOW) STAMPS=$(WINDOW_STAMPS) FINISH_HASH=$(WINDOW_FINISH_HASH) \
-	  -o $(WINDOW_STAMPS)/finish-$(WINDOW_FINISH_HASH)
-
-# The ECO's abstract must keep release 1.1's size and pins.
-.PHONY: compare-lef
-
-compare-lef: window-views views
-	python3 scripts/compare_lef.py $(BUILD)/views/ewc.lef $(WINDOW)/views/ewc.lef
-
-# Bench, coverage and mutants of the patched sources, as CI runs them
-window-function: window-source
-	signoff run signoff/ewc_window.toml --only design,bench,coverage,mutants --out build/signoff/window_function
+# The column window was added to release 1.1's layout as an ECO. Its RTL,
+# bench, case and model changes are now part of the sources, and the layout
+# is built with them from synthesis, so the ECO's patch and scripts
+# (eco/window.patch, eco/design_json.py, flow/eco_window.tcl,
+# flow/eco_patch.py, flow/eco_frozen.tcl, flow/frozen_repair.tcl and
+# signoff/ewc_window.toml) are outside the build. They run with
+# make window-signoff at commit abddfa0.
 
 # ----------------------------------------------------------------------------
 # Checks
@@ -522,7 +318,8 @@ check-latency:
 # Paths through the reset pins of the final layout, by launch and capture
 # clock and port, in each mode and corner on sign-off's extraction, with the
 # clear arcs timed. Sign-off does not time them: the constraints leave the
-# clear arcs off, as the timer has them by default.
+# clear arcs off, as the timer has them by default. Fails when such a path
+# reaches a port or the other clock.
 .PHONY: reset-paths
 reset-paths: finish
 	status=0; for mode in func shift; do for corner in slow_1p08V_125C fast_1p32V_m40C; do \
@@ -531,7 +328,7 @@ reset-paths: finish
 	done; done; exit $$status
 
 # Every check runs, and each reports, even after one has failed.
-OWN_CHECKS = check-floorplan check-supplies check-reset check-scan check-clocks check-latency
+OWN_CHECKS = check-floorplan check-supplies check-reset check-scan check-clocks check-latency reset-paths
 
 checks:
 	status=0; results=""; \
@@ -579,7 +376,24 @@ FLOORPLAN_CHECK_DB ?= $(RESULTS)/3_3_place_gp.odb
 test-floorplan-check:
 	CHECK_DB=$(FLOORPLAN_CHECK_DB) openroad -no_splash -threads 2 -exit scripts/check_floorplan_planted.tcl
 
-# The continuous-integration run: function checks of release 1.1 and of the
-# patched window sources, the flow through global placement, and the checks
-# that hold the placed design to its targets.
-ci: test-model test-function window-function place check-floorplan test-floorplan-check check-supplies check-reset early
+# The reset path check on the placed database as read, which must pass, and
+# with the reset pin of the register behind edge_valid planted on the clk
+# reset net, which it must fail on that port
+.PHONY: test-reset-paths
+RESET_PATHS_DB ?= $(RESULTS)/3_3_place_gp.odb
+RESET_PATHS = PATHS_DB=$(RESET_PATHS_DB) PATHS_CORNER=slow PATHS_SPEF=none PATHS_SDC=constraints/ewc_func.sdc \
+              openroad -no_splash -threads 2 -exit scripts/reset_paths.tcl
+
+test-reset-paths:
+	mkdir -p build/checks
+	$(RESET_PATHS) > build/checks/reset_paths_placed.log 2>&1 || { cat build/checks/reset_paths_placed.log; exit 1; }
+	grep -q '^PASS every path through a reset pin' build/checks/reset_paths_placed.log
+	! PATHS_PLANT=1 $(RESET_PATHS) > build/checks/reset_paths_planted.log 2>&1
+	grep -q '^planted: ' build/checks/reset_paths_planted.log
+	grep -q '^  max clk to clk port$$' build/checks/reset_paths_planted.log
+	@echo "PASS test-reset-paths: placed database passes, planted reset pin fails on a port"
+
+# The continuous-integration run: function checks, the flow through global
+# placement, and the checks that hold the placed design to its targets.
+ci: test-model test-function place check-floorplan test-floorplan-check check-supplies check-reset early \
+    test-reset-paths

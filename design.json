@@ -77,7 +77,8 @@
       "+test=settings",
       "+test=resets +seed=5",
       "+test=registers +seed=6",
-      "+test=short"
+      "+test=short",
+      "+test=window +seed=7"
     ]
   },
   "spec": "doc/specification.rst",

@@ -75,8 +75,8 @@ the following table.
    * - R10
      - An asynchronous reset of one domain changes registers inside the other domain's setup window, so a frame can be checked against a limit that was never written.
      - high
-     - Both edges of each reset are taken on its clock by the synchronizer. The registers behind it then clear through their reset pins, and that clear is not timed by sign-off, since the constraints leave OpenSTA's clear arcs off. Timed with them on (run r33, release 1.1's layout, slow corner), the paths into the other domain meet (worst +0.472 ns into ``clk``, +0.960 ns into ``axi_clk``), the ``clk`` reset reaches ``pix_ready``, ``rec_valid`` and ``edge_valid`` up to 1.734 ns late, and 391 paths inside the ``clk`` domain miss by up to 2.511 ns. Open.
-     - bench run ``resets`` (RTL, no delays); ``make reset-paths`` (``scripts/reset_paths.tcl``), run r33
+     - Both edges of each reset are taken on its clock by the synchronizer. Every register whose value reaches the other domain or a port (settings, commands and response state in ``axi_clk``; counters, status, flush state, output buffer occupancy, record FIFO level and output state, and the issue stage's batch state in ``clk``) is cleared on the clock one edge later, and the valids and readies at the ports take the internal reset directly, so every change that crosses is a path timed by sign-off (specification, section 6). The other registers clear through their reset pins. Their clear arcs, which sign-off leaves untimed, stay inside their own domain, where they end at registers held in the same reset, datapath registers, clock-gate enables and SRAM inputs. Whether a change there that misses the next edge can matter is not checked.
+     - bench run ``resets`` (RTL); ``make reset-paths`` (``scripts/reset_paths.tcl``, clear arcs on) fails on release 1.1's layout (run r33) and is run on every final layout by ``make checks``; ``make test-reset-paths`` in CI (placed database, and a planted reset pin)
    * - R11
      - A stall before the frame-start bit reaches pairing lets a later write change the limits while the engines keep the old threshold.
      - medium

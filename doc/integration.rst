@@ -216,15 +216,14 @@ each reset pin to the first stage of its synchronizer is bounded to 7.04 ns,
 ignoring clock latency, and has no hold check. In shift mode the resets go
 straight from the pins to the registers.
 
-The fall of ``pix_ready``, ``edge_valid`` and ``rec_valid`` when a reset of
-``clk`` asserts is not held to their output budgets. It comes through the
-reset tree and the registers' clear, which the constraints leave untimed, and
-at the slow corner it ends up to 1.734 ns after the budget (run r33). The
-neighbour that samples these outputs at the first ``clk`` edge after the
-block's internal reset asserts can therefore see them change inside its
-setup window, so it should be held in reset with the block, or ignore that
-cycle. The interface datasheet (section 3.3) counts a transfer met by a reset
-of ``clk`` as lost in any case.
+Every output falls at a reset through a path from a clock edge that is held
+to its output budget. ``pix_ready``, ``edge_valid`` and ``rec_valid`` take the
+internal reset of ``clk`` through a gate, and the AXI4-Lite readies and valids
+that of ``axi_clk``, while the registers behind them are cleared on the clock
+(specification, section 6). No register cleared through its reset pin reaches
+a port or the other domain, which ``make reset-paths`` checks on the final
+layout with the timer's clear arcs on. The interface datasheet (section 3.3)
+counts a transfer met by a reset of ``clk`` as lost.
 
 5 Port timing
 =============

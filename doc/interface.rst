@@ -81,9 +81,10 @@ channel's outputs follow that rule, and the channel never waits for ready
 before raising valid. ``pix_ready`` may fall without a transfer.
 
 ``pix_ready`` is low while ``clk`` is in reset and in the first cycle after it,
-during a flush, and while
-``stall`` or ``hold`` is set (specification, section 5.1). ``edge_valid`` and
-``rec_valid`` are low while ``clk`` is in reset, and leave registers.
+during a flush, and while ``stall`` or ``hold`` is set (specification, section
+5.1). ``edge_valid`` and ``rec_valid`` are low while ``clk`` is in reset. Each
+leaves its register through a gate with the internal reset, so that it falls
+at the edge at which the reset asserts (specification, section 6).
 
 The map stream carries exactly one word for every group accepted, in the order
 of the groups, excluding flush padding. The record stream carries the records

@@ -427,10 +427,11 @@ the reset loads its own copy, which is taken from the registers at its first
 group. The registers keep their values.
 
 A reset of ``axi_clk`` alone returns the registers, ``COLUMN_WINDOW`` among
-them, to their reset values. The copies already taken are kept, so every frame
-accepted before the reset is processed with its own values. The first frame
-accepted after the reset uses the reset values, every column for the window,
-unless a register is written before its first group.
+them, to their reset values at the third ``axi_clk`` edge after ``axi_rst_n``
+falls (section 6). The copies already taken are kept, so every frame accepted
+up to that edge is processed with the values written before the reset. The
+first frame accepted after it uses the reset values, every column for the
+window, unless a register is written before its first group.
 
 A flush changes no register and no copy. The frames ahead of it are completed
 with their own values, and the frame that starts after the flush takes its
@@ -496,6 +497,19 @@ A reset of ``clk`` alone empties the pipeline, cancels a flush, clears the
 counters and the status bits, and drops ``pix_ready``, ``edge_valid`` and
 ``rec_valid``. The registers keep their values, and the values in use return
 to the reset values (section 4).
+
+The registers whose values reach the other domain or an output port are
+cleared on the clock, at the first edge after the internal reset asserts (the
+third edge after the reset input falls), and the valid and ready outputs take
+the internal reset directly. In ``axi_clk`` these are the settings, the
+command bits and the slave's response state. In ``clk`` they are the counters,
+the status bits, the flush state, the output buffer's occupancy, the record
+FIFO's output state and level, and the issue stage's batch state. Every other
+register is cleared through its reset pin when the internal reset asserts.
+Each change that a reset makes at another domain's register or at a port is
+therefore a path from a clock edge, timed in every mode. A read taken at an
+``axi_clk`` edge up to that first ``clk`` edge returns the counters and status
+from before the reset.
 
 A reset of ``axi_clk`` alone returns the registers to their reset values and
 drops every AXI4-Lite ready and valid output. The values in use stay in

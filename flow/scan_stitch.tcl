@@ -143,6 +143,41 @@ foreach sync {u_reset_sync u_axi_reset_sync} {
 }
 
 # ----------------------------------------------------------------------------
+# Chain ends
+# ----------------------------------------------------------------------------
+
+# A chain ends on a flop without a reset. The clear of a flop with one is
+# untimed, and at the end of a chain it would reach scan_out.
+proc reset_tied {inst} {
+  set net [[$inst findITerm RESET_B] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match *tie* [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+foreach chain [array names order] {
+  set flops $order($chain)
+  set position [expr {[llength $flops] - 1}]
+  while {$position >= 0} {
+    set inst [lindex $flops $position]
+    if {[reset_tied $inst] && ![string match *_reset_sync.* [$inst getName]]} {
+      break
+    }
+    incr position -1
+  }
+  if {$position < 0} {
+    utl::error FLW 925 "chain $chain has no flop without a reset to end on"
+  }
+  set order($chain) [concat [lreplace $flops $position $position] [list [lindex $flops $position]]]
+}
+
+# ----------------------------------------------------------------------------
 # Stitching
 # ----------------------------------------------------------------------------
 

@@ -22,6 +22,7 @@ PARAMETERS = 0x0C
 THRESHOLD = 0x10
 WIDTH_LIMITS = 0x14
 GAP_LIMITS = 0x18
+COLUMN_WINDOW = 0x1C
 GROUP_COUNT = 0x20
 EDGE_COUNT = 0x24
 RECORD_COUNT = 0x28
@@ -29,11 +30,13 @@ FRAME_COUNT = 0x2C
 STALL_COUNT = 0x30
 HOLD_COUNT = 0x34
 
-IDENTIFIER = 0x45574301
+IDENTIFIER = 0x45574302
 THRESHOLD_RESET = 0x00002080
 LIMITS_RESET = 0x3FFF0000
+WINDOW_RESET = 0x03FF0000
 THRESHOLD_MASK = 0x0000FFFF
 LIMITS_MASK = 0x3FFF3FFF
+WINDOW_MASK = 0x03FF03FF
 
 FLUSH = 0x1
 CLEAR = 0x2
@@ -46,7 +49,7 @@ DECERR = 0b11
 
 COUNTERS = (GROUP_COUNT, EDGE_COUNT, RECORD_COUNT, FRAME_COUNT)
 REGISTERS = (ID, CONTROL, STATUS, PARAMETERS, THRESHOLD, WIDTH_LIMITS,
-             GAP_LIMITS) + COUNTERS + (STALL_COUNT, HOLD_COUNT)
+             GAP_LIMITS, COLUMN_WINDOW) + COUNTERS + (STALL_COUNT, HOLD_COUNT)
 
 # ----------------------------------------------------------------------------
 # Sector table
@@ -167,7 +170,8 @@ def process_frame(groups, settings, frame_index, rows_kept=None):
 
     groups holds the frame's accepted groups in order, whole rows only. A
     frame of one to three rows follows the same rules as a taller one.
-    settings is (T, TM, WIDTH_MIN, WIDTH_MAX, GAP_MIN, GAP_MAX).
+    settings is (T, TM, WIDTH_MIN, WIDTH_MAX, GAP_MIN, GAP_MAX, COL_FIRST,
+    COL_LAST).
     rows_kept limits the result to the first rows of the frame.
     """
     threshold, magnitude_threshold = settings[0], settings[1]
@@ -262,7 +266,7 @@ def measure(a1, a2, cosine):
 
 
 def pair(field_rows, settings, frame_index):
-    width_min, width_max, gap_min, gap_max = settings[2:6]
+    width_min, width_max, gap_min, gap_max, column_first, column_last = settings[2:8]
     records = []
 
     # Open-edge table
@@ -327,6 +331,10 @@ def pair(field_rows, settings, frame_index):
                 bound = 1
             else:
                 continue
+
+            # Column window, on x of the second edge
+            if not column_first <= x <= column_last:
+                continue
             if marker_due:
                 records.append(marker)
                 marker_due = False
@@ -373,6 +381,7 @@ class Channel:
         self._threshold = THRESHOLD_RESET
         self._width_limits = LIMITS_RESET
         self._gap_limits = LIMITS_RESET
+        self._column_window = WINDOW_RESET
 
     def reset_clk(self):
         if self._frame_groups is not None:
@@ -432,7 +441,8 @@ class Channel:
     def _settings(self):
         return (self._threshold & 0xFF, (self._threshold >> 8) & 0xFF,
                 self._width_limits & 0x3FFF, (self._width_limits >> 16) & 0x3FFF,
-                self._gap_limits & 0x3FFF, (self._gap_limits >> 16) & 0x3FFF)
+                self._gap_limits & 0x3FFF, (self._gap_limits >> 16) & 0x3FFF,
+                self._column_window & 0x3FF, (self._column_window >> 16) & 0x3FF)
 
     def _close_frame(self, rows_kept=None):
         words, records, candidates, edges = process_frame(
@@ -473,6 +483,8 @@ class Channel:
             self._width_limits = ((self._width_limits & ~lanes) | value) & LIMITS_MASK
         elif offset == GAP_LIMITS:
             self._gap_limits = ((self._gap_limits & ~lanes) | value) & LIMITS_MASK
+        elif offset == COLUMN_WINDOW:
+            self._column_window = ((self._column_window & ~lanes) | value) & WINDOW_MASK
         elif offset == CONTROL:
             if value & CLEAR:
                 self._counters = dict.fromkeys(COUNTERS, 0)
@@ -501,6 +513,8 @@ class Channel:
             return self._width_limits
         if offset == GAP_LIMITS:
             return self._gap_limits
+        if offset == COLUMN_WINDOW:
+            return self._column_window
         if offset in self._counters:
             return self._counters[offset]
         return None

@@ -2,6 +2,8 @@
 # test_ewc_model.py: hand-worked checks of the reference model
 # ============================================================================
 
+import random
+
 import pytest
 
 import ewc_model
@@ -14,9 +16,9 @@ def word(fields):
     return fields[0] | fields[1] << 12 | fields[2] << 24 | fields[3] << 36
 
 
-def send_rows(channel, rows, sof=True):
+def send_rows(channel, rows, sof=True, first=0):
     for y, row in enumerate(rows):
-        for g in range(256):
+        for g in range(first if y == 0 else 0, 256):
             data = row[4 * g] | row[4 * g + 1] << 8 | row[4 * g + 2] << 16 | row[4 * g + 3] << 24
             channel.group(data, sof=sof and y == 0 and g == 0, eol=g == 255)
 
@@ -240,12 +242,15 @@ def test_flush_request_waits_for_row_end():
 
 def test_register_reset_values_and_strobes():
     channel = Channel()
-    assert channel.read(ewc_model.ID) == 0x45574301
+    assert channel.read(ewc_model.ID) == 0x45574302
     assert channel.read(ewc_model.PARAMETERS) == 0x00001003
     assert channel.read(ewc_model.THRESHOLD) == 0x00002080
     assert channel.read(ewc_model.WIDTH_LIMITS) == 0x3FFF0000
+    assert channel.read(ewc_model.COLUMN_WINDOW) == 0x03FF0000
     assert channel.read(ewc_model.STALL_COUNT) is None
-    assert channel.write(0x1C, 1) == ewc_model.DECERR
+    assert channel.write(0x3C, 1) == ewc_model.DECERR
+    assert channel.write(0xFC, 1) == ewc_model.DECERR
+    assert channel.read(0x3C) == 0
     assert channel.read(0x11) == 0
     channel.write(ewc_model.THRESHOLD, 0x1234ABCD, strobe=0x1)
     assert channel.read(ewc_model.THRESHOLD) == 0x000020CD
@@ -253,3 +258,179 @@ def test_register_reset_values_and_strobes():
     assert channel.read(ewc_model.GAP_LIMITS) == 0x3FFF3FFF
     channel.reset_axi()
     assert channel.read(ewc_model.GAP_LIMITS) == 0x3FFF0000
+
+
+# ----------------------------------------------------------------------------
+# Column window
+# ----------------------------------------------------------------------------
+
+def window(first, last):
+    return last << 16 | first
+
+
+def windowed(records, first, last):
+    """Records of the full window cut down to one window, markers re-placed."""
+    kept = []
+    marker = None
+    for record in records:
+        if record >> 31:
+            marker = record
+        elif first <= (record >> 18) & 0x3FF <= last:
+            if marker is not None:
+                kept.append(marker)
+                marker = None
+            kept.append(record)
+    return kept
+
+
+def test_window_register():
+    channel = Channel()
+    assert channel.read(ewc_model.COLUMN_WINDOW) == 0x03FF0000
+    assert channel.write(ewc_model.COLUMN_WINDOW, 0xFFFFFFFF) == ewc_model.OKAY
+    assert channel.read(ewc_model.COLUMN_WINDOW) == 0x03FF03FF
+    channel.write(ewc_model.COLUMN_WINDOW, 0x00000000, strobe=0x2)
+    assert channel.read(ewc_model.COLUMN_WINDOW) == 0x03FF00FF
+    channel.write(ewc_model.COLUMN_WINDOW, 0x01230000, strobe=0x8)
+    assert channel.read(ewc_model.COLUMN_WINDOW) == 0x01FF00FF
+    channel.write(ewc_model.COLUMN_WINDOW, 0x00450000, strobe=0x4)
+    assert channel.read(ewc_model.COLUMN_WINDOW) == 0x014500FF
+    channel.write(ewc_model.COLUMN_WINDOW, 0xFC00FC12, strobe=0x1)
+    assert channel.read(ewc_model.COLUMN_WINDOW) == 0x01450012
+    channel.reset_axi()
+    assert channel.read(ewc_model.COLUMN_WINDOW) == 0x03FF0000
+    channel.write(ewc_model.COLUMN_WINDOW, window(7, 9))
+    channel.reset_clk()
+    assert channel.read(ewc_model.COLUMN_WINDOW) == window(7, 9)
+
+
+# The vertical line gives one record a row, at x = 14.
+@pytest.mark.parametrize("first, last, sent", [
+    (14, 14, True), (0, 14, True), (14, 1023, True),
+    (15, 1023, False), (0, 13, False), (15, 14, False), (1023, 0, False)])
+def test_window_gates_row_records(first, last, sent):
+    channel = run_frame(line_rows(4), [(ewc_model.WIDTH_LIMITS, 100 << 16 | 65),
+                                       (ewc_model.COLUMN_WINDOW, window(first, last))])
+    epoch = channel.finish()[0]
+    expected = [r for y in range(4) for r in (0x80000000 | y, 0x003A0040)] if sent else []
+    assert epoch["records"] == expected
+    assert channel.read(ewc_model.RECORD_COUNT) == (4 if sent else 0)
+    assert epoch["map"] == run_frame(line_rows(4)).finish()[0]["map"]
+
+
+# The band gives a column record at every x in row 5.
+@pytest.mark.parametrize("first, last", [(0, 0), (1023, 1023), (300, 310), (0, 1023)])
+def test_window_gates_column_records(first, last):
+    channel = run_frame(band_rows(), [(ewc_model.WIDTH_LIMITS, 0x3FFF << 16 | 49),
+                                      (ewc_model.COLUMN_WINDOW, window(first, last))])
+    records = channel.finish()[0]["records"]
+    assert records == [0x80000005] + [0x20010030 | x << 18 for x in range(first, last + 1)]
+    assert channel.read(ewc_model.RECORD_COUNT) == last - first + 1
+
+
+def test_empty_window_sends_nothing():
+    channel = run_frame(band_rows(), [(ewc_model.WIDTH_LIMITS, 0x3FFF << 16 | 49),
+                                      (ewc_model.COLUMN_WINDOW, window(512, 511))])
+    epoch = channel.finish()[0]
+    assert epoch["records"] == []
+    assert epoch["map"][1280] == 0x220220220220
+    assert channel.read(ewc_model.RECORD_COUNT) == 0
+    assert channel.read(ewc_model.EDGE_COUNT) == 2048
+
+
+# Random bars and blocks: the window drops records and the markers of rows
+# left empty, and nothing else.
+def test_window_filters_full_records():
+    generator = random.Random(5)
+    rows = [[40] * 1024 for _ in range(6)]
+    for _ in range(60):
+        x = generator.randrange(0, 1000)
+        y = generator.randrange(0, 6)
+        width = generator.randrange(2, 24)
+        height = generator.randrange(1, 6)
+        grey = generator.randrange(80, 256)
+        for row in rows[y:y + height]:
+            row[x:x + width] = [grey] * len(row[x:x + width])
+    limits = [(ewc_model.THRESHOLD, 0x1090), (ewc_model.WIDTH_LIMITS, 150 << 16 | 60),
+              (ewc_model.GAP_LIMITS, 200 << 16 | 50)]
+    full = run_frame(rows, limits).finish()[0]
+    assert len([r for r in full["records"] if r >> 31]) == 6
+    for first, last in ((0, 0), (1023, 1023), (100, 400), (401, 1023), (700, 699)):
+        channel = run_frame(rows, limits + [(ewc_model.COLUMN_WINDOW, window(first, last))])
+        epoch = channel.finish()[0]
+        expected = windowed(full["records"], first, last)
+        assert epoch["records"] == expected
+        assert epoch["map"] == full["map"]
+        assert channel.read(ewc_model.RECORD_COUNT) == sum(1 for r in expected if not r >> 31)
+    assert 0 < len(windowed(full["records"], 100, 400)) < len(full["records"])
+
+
+def test_window_applies_from_next_frame():
+    channel = Channel()
+    channel.write(ewc_model.WIDTH_LIMITS, 100 << 16 | 65)
+    send_rows(channel, line_rows(4)[:2])
+    channel.write(ewc_model.COLUMN_WINDOW, window(0, 13))
+    send_rows(channel, line_rows(4)[2:], sof=False)
+    send_rows(channel, line_rows(4))
+    channel.flush()
+    records = channel.finish()[0]["records"]
+    assert records == [r for y in range(4) for r in (0x80000000 | y, 0x003A0040)]
+
+
+# A write that follows the frame's first group comes too late for its copy.
+def test_window_write_after_first_group():
+    channel = Channel()
+    channel.write(ewc_model.WIDTH_LIMITS, 100 << 16 | 65)
+    channel.group(0, sof=True)
+    channel.write(ewc_model.COLUMN_WINDOW, window(0, 13))
+    send_rows(channel, line_rows(4), sof=False, first=1)
+    send_rows(channel, line_rows(2))
+    channel.flush()
+    records = channel.finish()[0]["records"]
+    assert records == [r for y in range(4) for r in (0x80000000 | y, 0x003A0040)]
+
+
+def test_short_frames_keep_own_window():
+    channel = Channel()
+    channel.write(ewc_model.WIDTH_LIMITS, 100 << 16 | 65)
+    channel.write(ewc_model.COLUMN_WINDOW, window(14, 14))
+    send_rows(channel, line_rows(1))
+    channel.write(ewc_model.COLUMN_WINDOW, window(0, 13))
+    send_rows(channel, line_rows(2))
+    channel.write(ewc_model.COLUMN_WINDOW, window(15, 14))
+    send_rows(channel, line_rows(3))
+    channel.write(ewc_model.COLUMN_WINDOW, window(10, 20))
+    send_rows(channel, line_rows(1))
+    channel.flush()
+    assert channel.finish()[0]["records"] == [0x80000000, 0x003A0040, 0x80030000, 0x003A0040]
+    assert channel.read(ewc_model.RECORD_COUNT) == 2
+
+
+# Frames started before a reset of axi_clk keep the window of their copy.
+def test_window_after_axi_reset():
+    channel = Channel()
+    channel.write(ewc_model.WIDTH_LIMITS, 100 << 16 | 65)
+    channel.write(ewc_model.COLUMN_WINDOW, window(15, 1023))
+    for _ in range(3):
+        send_rows(channel, line_rows(1))
+    channel.group(0, sof=True)
+    channel.reset_axi()
+    send_rows(channel, line_rows(1), sof=False, first=1)
+    channel.flush()
+    records = channel.finish()[0]["records"]
+    assert channel.read(ewc_model.COLUMN_WINDOW) == 0x03FF0000
+    assert records == []
+    channel.write(ewc_model.WIDTH_LIMITS, 100 << 16 | 65)
+    send_rows(channel, line_rows(1))
+    channel.flush()
+    assert channel.finish()[0]["records"] == [0x80040000, 0x003A0040]
+
+
+def test_window_kept_through_clk_reset():
+    channel = Channel()
+    channel.write(ewc_model.WIDTH_LIMITS, 100 << 16 | 65)
+    channel.write(ewc_model.COLUMN_WINDOW, window(0, 13))
+    send_rows(channel, line_rows(2))
+    channel.reset_clk()
+    send_rows(channel, line_rows(4), sof=False)
+    channel.flush()
+    assert channel.finish()[1]["records"] == []

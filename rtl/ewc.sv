@@ -109,6 +109,8 @@ module ewc (
   logic [13:0]  snapshot_width_max;
   logic [13:0]  snapshot_gap_min;
   logic [13:0]  snapshot_gap_max;
+  logic [9:0]   snapshot_column_first;
+  logic [9:0]   snapshot_column_last;
 
   // --------------------------------------------------------------------------
   // Front
@@ -172,23 +174,25 @@ module ewc (
   // --------------------------------------------------------------------------
 
   ewc_pairing u_pairing (
-    .clk                (clk),
-    .reset_n            (reset_n),
-    .scan_enable        (scan_en),
-    .stall              (stall),
-    .map_valid          (map_valid),
-    .map_data           (map_data),
-    .map_frame_start    (map_frame_start),
-    .map_row_start      (map_row_start),
-    .snapshot_width_min (snapshot_width_min),
-    .snapshot_width_max (snapshot_width_max),
-    .snapshot_gap_min   (snapshot_gap_min),
-    .snapshot_gap_max   (snapshot_gap_max),
-    .rec_ready          (rec_ready),
-    .rec_valid          (rec_valid),
-    .rec_data           (rec_data),
-    .record_fifo_level  (record_fifo_level),
-    .records_written    (records_written)
+    .clk                   (clk),
+    .reset_n               (reset_n),
+    .scan_enable           (scan_en),
+    .stall                 (stall),
+    .map_valid             (map_valid),
+    .map_data              (map_data),
+    .map_frame_start       (map_frame_start),
+    .map_row_start         (map_row_start),
+    .snapshot_width_min    (snapshot_width_min),
+    .snapshot_width_max    (snapshot_width_max),
+    .snapshot_gap_min      (snapshot_gap_min),
+    .snapshot_gap_max      (snapshot_gap_max),
+    .snapshot_column_first (snapshot_column_first),
+    .snapshot_column_last  (snapshot_column_last),
+    .rec_ready             (rec_ready),
+    .rec_valid             (rec_valid),
+    .rec_data              (rec_data),
+    .record_fifo_level     (record_fifo_level),
+    .records_written       (records_written)
   );
 
   // --------------------------------------------------------------------------
@@ -258,7 +262,9 @@ module ewc (
     .snapshot_width_min           (snapshot_width_min),
     .snapshot_width_max           (snapshot_width_max),
     .snapshot_gap_min             (snapshot_gap_min),
-    .snapshot_gap_max             (snapshot_gap_max)
+    .snapshot_gap_max             (snapshot_gap_max),
+    .snapshot_column_first        (snapshot_column_first),
+    .snapshot_column_last         (snapshot_column_last)
   );
 
 endmodule

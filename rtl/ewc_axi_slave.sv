@@ -53,6 +53,7 @@ module ewc_axi_slave (
   logic [3:0]  held_strobe;
   logic        address_clock;
   logic        data_clock;
+  logic        write_response;
 
   assign address_take = s_axi_awvalid & s_axi_awready;
   assign data_take    = s_axi_wvalid & s_axi_wready;
@@ -63,21 +64,23 @@ module ewc_axi_slave (
   assign write_data    = data_held ? held_data : s_axi_wdata;
   assign write_strobe  = data_held ? held_strobe : s_axi_wstrb;
 
-  // The readies take the reset directly, so they are low from the edge that
-  // enters reset and high from the first cycle after it.
-  assign s_axi_awready = axi_reset_n & ~address_held & ~s_axi_bvalid;
-  assign s_axi_wready  = axi_reset_n & ~data_held & ~s_axi_bvalid;
+  // The readies and valids take the reset directly, so they are low from the
+  // edge that enters reset. The registers behind them are cleared on the
+  // clock one edge later, which keeps every path to the ports timed.
+  assign s_axi_awready = axi_reset_n & ~address_held & ~write_response;
+  assign s_axi_wready  = axi_reset_n & ~data_held & ~write_response;
+  assign s_axi_bvalid  = axi_reset_n & write_response;
 
-  always_ff @(posedge axi_clk or negedge axi_reset_n) begin
+  always_ff @(posedge axi_clk) begin
     if (!axi_reset_n) begin
-      address_held <= 1'b0;
-      data_held    <= 1'b0;
-      s_axi_bvalid <= 1'b0;
-      s_axi_bresp  <= RESPONSE_OKAY;
+      address_held   <= 1'b0;
+      data_held      <= 1'b0;
+      write_response <= 1'b0;
+      s_axi_bresp    <= RESPONSE_OKAY;
     end else begin
-      address_held <= (address_held | address_take) & ~write_enable;
-      data_held    <= (data_held | data_take) & ~write_enable;
-      s_axi_bvalid <= write_enable | (s_axi_bvalid & ~s_axi_bready);
+      address_held   <= (address_held | address_take) & ~write_enable;
+      data_held      <= (data_held | data_take) & ~write_enable;
+      write_response <= write_enable | (write_response & ~s_axi_bready);
       if (write_enable) begin
         s_axi_bresp <= write_error ? RESPONSE_DECERR : RESPONSE_OKAY;
       end
@@ -115,17 +118,19 @@ module ewc_axi_slave (
 
   logic read_enable;
   logic read_data_clock;
+  logic read_response;
 
-  assign s_axi_arready = axi_reset_n & ~s_axi_rvalid;
+  assign s_axi_arready = axi_reset_n & ~read_response;
+  assign s_axi_rvalid  = axi_reset_n & read_response;
   assign read_enable   = s_axi_arvalid & s_axi_arready;
   assign read_address  = s_axi_araddr;
 
-  always_ff @(posedge axi_clk or negedge axi_reset_n) begin
+  always_ff @(posedge axi_clk) begin
     if (!axi_reset_n) begin
-      s_axi_rvalid <= 1'b0;
-      s_axi_rresp  <= RESPONSE_OKAY;
+      read_response <= 1'b0;
+      s_axi_rresp   <= RESPONSE_OKAY;
     end else begin
-      s_axi_rvalid <= read_enable | (s_axi_rvalid & ~s_axi_rready);
+      read_response <= read_enable | (read_response & ~s_axi_rready);
       if (read_enable) begin
         s_axi_rresp <= read_error ? RESPONSE_DECERR : RESPONSE_OKAY;
       end

@@ -48,7 +48,9 @@ module ewc_control (
   output logic [13:0] snapshot_width_min,
   output logic [13:0] snapshot_width_max,
   output logic [13:0] snapshot_gap_min,
-  output logic [13:0] snapshot_gap_max
+  output logic [13:0] snapshot_gap_max,
+  output logic [9:0]  snapshot_column_first,
+  output logic [9:0]  snapshot_column_last
 );
 
   import ewc_pkg::*;
@@ -74,7 +76,7 @@ module ewc_control (
   logic [7:0]       read_address;
   logic [31:0]      read_data;
   logic             read_error;
-  logic [2:0][31:0] settings;
+  logic [3:0][31:0] settings;
   logic             flush_command;
   logic             clear_command;
   logic [1:0]       error_clear_command;
@@ -165,8 +167,9 @@ module ewc_control (
   // Status (clk)
   // --------------------------------------------------------------------------
 
-  // An error at the edge of its own clear leaves the bit set.
-  always_ff @(posedge clk or negedge reset_n) begin
+  // An error at the edge of its own clear leaves the bit set. The bits are
+  // read on axi_clk, so a reset clears them on the clock.
+  always_ff @(posedge clk) begin
     if (!reset_n) begin
       error_status <= 2'b00;
     end else begin
@@ -253,6 +256,25 @@ module ewc_control (
     end
   end
 
+  // Column window, queued beside the other settings
+  logic [19:0]      window_copy;
+  logic [2:0][19:0] pending_window;
+  logic [19:0]      snapshot_window;
+
+  assign window_copy = {settings[3][25:16], settings[3][9:0]};
+
+  always_ff @(posedge pending_clock) begin
+    for (int i = 0; i < 3; i++) begin
+      if (pending_pop) begin
+        if (i < 2) begin
+          pending_window[i] <= pending_window[(i + 1) % 3];
+        end
+      end else if (pending_count == 2'(i)) begin
+        pending_window[i] <= window_copy;
+      end
+    end
+  end
+
   // The gate opens during reset, so that the reset value is loaded even in a
   // simulation that starts in reset without an edge on reset_n.
   ewc_clock_gate u_snapshot_gate (
@@ -270,11 +292,21 @@ module ewc_control (
     end
   end
 
+  always_ff @(posedge snapshot_clock or negedge reset_n) begin
+    if (!reset_n) begin
+      snapshot_window <= {COLUMN_LAST_RESET, COLUMN_FIRST_RESET};
+    end else begin
+      snapshot_window <= pending_window[0];
+    end
+  end
+
   assign snapshot_grey_threshold      = snapshot[7:0];
   assign snapshot_magnitude_threshold = snapshot[15:8];
   assign snapshot_width_min           = snapshot[29:16];
   assign snapshot_width_max           = snapshot[43:30];
   assign snapshot_gap_min             = snapshot[57:44];
   assign snapshot_gap_max             = snapshot[71:58];
+  assign snapshot_column_first        = snapshot_window[9:0];
+  assign snapshot_column_last         = snapshot_window[19:10];
 
 endmodule

@@ -69,7 +69,9 @@ module ewc_counters (
   assign increment[STALL_COUNTER]  = 3'd1;
   assign increment[HOLD_COUNTER]   = 3'd1;
 
-  // Counters (the gates also open in reset, to load the reset value)
+  // Counters
+  // The counts are read on axi_clk, so a reset clears them on the clock,
+  // through a gate that also opens in reset.
   for (genvar index = 0; index < COUNTERS; index++) begin : g_counter
     logic        count_clock;
     logic [31:0] count;
@@ -82,7 +84,7 @@ module ewc_counters (
     );
 
     // An event at the edge of a clear is dropped.
-    always_ff @(posedge count_clock or negedge reset_n) begin
+    always_ff @(posedge count_clock) begin
       if (!reset_n) begin
         count <= '0;
       end else if (clear) begin

@@ -15,6 +15,7 @@ module ewc_edge_buffer (
   output logic        full
 );
 
+  logic        head_valid;
   logic        second_valid;
   logic [47:0] second_data;
   logic        push;
@@ -24,25 +25,27 @@ module ewc_edge_buffer (
   logic        head_clock;
   logic        second_clock;
 
-  assign push = map_valid & ~stall;
-  assign pop  = edge_valid & edge_ready;
-  assign full = second_valid;
+  assign push       = map_valid & ~stall;
+  assign pop        = edge_valid & edge_ready;
+  assign full       = second_valid;
+  assign edge_valid = reset_n & head_valid;
 
   // Occupancy
   // A push never meets a full buffer, because the stall is set while both
-  // words are held.
-  always_ff @(posedge clk or negedge reset_n) begin
+  // words are held. The occupancy reaches the ports, so a reset clears it on
+  // the clock, and edge_valid takes the reset directly.
+  always_ff @(posedge clk) begin
     if (!reset_n) begin
-      edge_valid   <= 1'b0;
+      head_valid   <= 1'b0;
       second_valid <= 1'b0;
     end else begin
-      edge_valid   <= push | second_valid | (edge_valid & ~pop);
-      second_valid <= (second_valid | (push & edge_valid)) & ~pop;
+      head_valid   <= push | second_valid | (head_valid & ~pop);
+      second_valid <= (second_valid | (push & head_valid)) & ~pop;
     end
   end
 
   // Head word
-  assign head_load = (push & (~edge_valid | pop)) | (pop & second_valid);
+  assign head_load = (push & (~head_valid | pop)) | (pop & second_valid);
 
   ewc_clock_gate u_head_gate (
     .clk         (clk),
@@ -56,7 +59,7 @@ module ewc_edge_buffer (
   end
 
   // Second word
-  assign second_load = push & edge_valid & ~pop;
+  assign second_load = push & head_valid & ~pop;
 
   ewc_clock_gate u_second_gate (
     .clk         (clk),

@@ -59,7 +59,7 @@ module ewc_front_input (
   // Port handshake
   assign first          = (column == 8'd0);
   assign last           = (column == 8'd255);
-  assign pix_ready      = in_service & ~flush_running & ~stall & ~hold;
+  assign pix_ready      = reset_n & in_service & ~flush_running & ~stall & ~hold;
   assign accept         = pix_valid & pix_ready;
   assign flush_step     = flush_running & ~stall & ~hold;
   assign front_advance  = accept | flush_step;
@@ -78,7 +78,9 @@ module ewc_front_input (
   assign request_open = flush_pending | (flush_request & ~flush_running);
   assign flush_busy   = flush_request | flush_pending | flush_running;
 
-  always_ff @(posedge clk or negedge reset_n) begin
+  // The service and flush state reach pix_ready and the STATUS register, so a
+  // reset clears it on the clock, and pix_ready takes the reset directly.
+  always_ff @(posedge clk) begin
     if (!reset_n) begin
       in_service    <= 1'b0;
       flush_pending <= 1'b0;

@@ -145,14 +145,16 @@ module ewc_issue #(
     end
   end
 
+  // The batch state reaches pix_ready through hold, so a reset clears it on
+  // the clock, through a gate that also opens in reset.
   ewc_clock_gate u_batch_gate (
     .clk         (clk),
-    .enable      (front_advance || (!stall && batch_valid)),
+    .enable      (front_advance || (!stall && batch_valid) || !reset_n),
     .scan_enable (scan_enable),
     .gated_clk   (batch_clk)
   );
 
-  always_ff @(posedge batch_clk or negedge reset_n) begin
+  always_ff @(posedge batch_clk) begin
     if (!reset_n) begin
       batch_valid <= 1'b0;
       batch_first <= 1'b0;

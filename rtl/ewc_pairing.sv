@@ -17,6 +17,8 @@ module ewc_pairing
   input  logic [13:0] snapshot_width_max,
   input  logic [13:0] snapshot_gap_min,
   input  logic [13:0] snapshot_gap_max,
+  input  logic [9:0]  snapshot_column_first,
+  input  logic [9:0]  snapshot_column_last,
   input  logic        rec_ready,
   output logic        rec_valid,
   output logic [31:0] rec_data,
@@ -240,6 +242,7 @@ module ewc_pairing
   // --------------------------------------------------------------------------
   // Index 1 holds the inputs of the stage 2 tags. A pair is a gap when its
   // first edge has polarity 0, which is when the second edge has polarity 1.
+  // Stage 5 keeps only the pairs of lanes inside the column window.
   logic [5:1]      tag_valid;
   logic [5:1]      tag_frame_start;
   logic [5:1]      tag_row_start;
@@ -247,6 +250,7 @@ module ewc_pairing
   logic [5:1][3:0] tag_gap;
   logic [5:1][3:0] tag_column_axis;
   logic [5:2]      tag_clk;
+  logic [3:0]      window_compare;
 
   assign tag_valid[1]       = stage1_valid;
   assign tag_frame_start[1] = stage1_frame_start;
@@ -281,7 +285,7 @@ module ewc_pairing
     always_ff @(posedge tag_clk[stage]) begin
       frame_start <= tag_frame_start[stage-1];
       row_start   <= tag_row_start[stage-1];
-      pair        <= tag_pair[stage-1];
+      pair        <= (stage == 5) ? tag_pair[4] & window_compare : tag_pair[stage-1];
       gap         <= tag_gap[stage-1];
       axis        <= tag_column_axis[stage-1];
     end
@@ -303,6 +307,8 @@ module ewc_pairing
   logic [13:0] width_max;
   logic [13:0] gap_min;
   logic [13:0] gap_max;
+  logic [9:0]  column_first;
+  logic [9:0]  column_last;
   logic        limits_clk;
 
   ewc_clock_gate u_gate_limits (
@@ -314,15 +320,49 @@ module ewc_pairing
 
   always_ff @(posedge limits_clk or negedge reset_n) begin
     if (!reset_n) begin
-      width_min <= LIMIT_MIN_RESET;
-      width_max <= LIMIT_MAX_RESET;
-      gap_min   <= LIMIT_MIN_RESET;
-      gap_max   <= LIMIT_MAX_RESET;
+      width_min    <= LIMIT_MIN_RESET;
+      width_max    <= LIMIT_MAX_RESET;
+      gap_min      <= LIMIT_MIN_RESET;
+      gap_max      <= LIMIT_MAX_RESET;
+      column_first <= COLUMN_FIRST_RESET;
+      column_last  <= COLUMN_LAST_RESET;
     end else begin
-      width_min <= snapshot_width_min;
-      width_max <= snapshot_width_max;
-      gap_min   <= snapshot_gap_min;
-      gap_max   <= snapshot_gap_max;
+      width_min    <= snapshot_width_min;
+      width_max    <= snapshot_width_max;
+      gap_min      <= snapshot_gap_min;
+      gap_max      <= snapshot_gap_max;
+      column_first <= snapshot_column_first;
+      column_last  <= snapshot_column_last;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Column window
+  // --------------------------------------------------------------------------
+  // The columns of each word are compared as it enters stage 5, and a lane
+  // outside the window loads no pair there, so the limit check and the record
+  // path stay those of release 1.1. A frame's first word is compared with the
+  // snapshot, because the working window loads from it at that same edge.
+  logic [7:0]      window_group;
+  logic [7:0]      window_group_next;
+  logic [9:0]      window_first;
+  logic [9:0]      window_last;
+  logic [3:0][9:0] lane_column;
+
+  assign window_group_next = tag_row_start[4] ? 8'd0 : window_group + 8'd1;
+  assign window_first      = tag_frame_start[4] ? snapshot_column_first : column_first;
+  assign window_last       = tag_frame_start[4] ? snapshot_column_last : column_last;
+
+  for (genvar i = 0; i < 4; i++) begin : g_column
+    assign lane_column[i]    = {window_group_next, 2'(i)};
+    assign window_compare[i] = (lane_column[i] >= window_first) & (lane_column[i] <= window_last);
+  end
+
+  always_ff @(posedge tag_clk[5] or negedge reset_n) begin
+    if (!reset_n) begin
+      window_group <= '0;
+    end else if (tag_valid[4]) begin
+      window_group <= window_group_next;
     end
   end
 

@@ -18,5 +18,7 @@ package ewc_pkg;
   localparam logic [7:0]  MAGNITUDE_THRESHOLD_RESET = 8'd32;
   localparam logic [13:0] LIMIT_MIN_RESET           = 14'd0;
   localparam logic [13:0] LIMIT_MAX_RESET           = 14'h3fff;
+  localparam logic [9:0]  COLUMN_FIRST_RESET        = 10'd0;
+  localparam logic [9:0]  COLUMN_LAST_RESET         = 10'h3ff;
 
 endpackage

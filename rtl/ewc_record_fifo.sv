@@ -87,14 +87,16 @@ module ewc_record_fifo (
   // ==========================================================================
   // The output register counts in the level. It holds a record whenever the
   // storage does, so the storage never holds more than 15.
+  logic output_valid;
   logic stored;
   logic taken;
   logic load;
   logic output_clk;
 
-  assign stored = (level > 5'(rec_valid));
-  assign taken  = rec_valid & rec_ready;
-  assign load   = stored & (!rec_valid | rec_ready);
+  assign rec_valid = reset_n & output_valid;
+  assign stored    = (level > 5'(output_valid));
+  assign taken     = rec_valid & rec_ready;
+  assign load      = stored & (!output_valid | rec_ready);
 
   ewc_clock_gate u_gate_output (
     .clk         (clk),
@@ -107,12 +109,14 @@ module ewc_record_fifo (
     rec_data <= storage[read_pointer];
   end
 
-  always_ff @(posedge clk or negedge reset_n) begin
+  // The output state and the level reach the ports, so a reset clears them
+  // on the clock, and rec_valid takes the reset directly.
+  always_ff @(posedge clk) begin
     if (!reset_n) begin
-      rec_valid    <= 1'b0;
+      output_valid <= 1'b0;
       read_pointer <= '0;
     end else begin
-      rec_valid    <= load | (rec_valid & !rec_ready);
+      output_valid <= load | (output_valid & !rec_ready);
       read_pointer <= read_pointer + 4'(load);
     end
   end
@@ -130,7 +134,7 @@ module ewc_record_fifo (
   assign level_added_less = level_added - 5'd1;
   assign level_less       = level - 5'd1;
 
-  always_ff @(posedge clk or negedge reset_n) begin
+  always_ff @(posedge clk) begin
     if (!reset_n) begin
       level <= '0;
     end else begin

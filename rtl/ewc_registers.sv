@@ -23,7 +23,7 @@ module ewc_registers (
   input  logic [5:0][31:0] counters,
 
   // Settings and commands
-  output logic [2:0][31:0] settings,
+  output logic [3:0][31:0] settings,
   output logic             flush_command,
   output logic             clear_command,
   output logic [1:0]       error_clear_command
@@ -42,6 +42,7 @@ module ewc_registers (
   localparam logic [7:0] THRESHOLD_ADDRESS    = 8'h10;
   localparam logic [7:0] WIDTH_LIMITS_ADDRESS = 8'h14;
   localparam logic [7:0] GAP_LIMITS_ADDRESS   = 8'h18;
+  localparam logic [7:0] COLUMN_WINDOW_ADDRESS = 8'h1C;
   localparam logic [7:0] GROUP_COUNT_ADDRESS  = 8'h20;
   localparam logic [7:0] EDGE_COUNT_ADDRESS   = 8'h24;
   localparam logic [7:0] RECORD_COUNT_ADDRESS = 8'h28;
@@ -49,7 +50,7 @@ module ewc_registers (
   localparam logic [7:0] STALL_COUNT_ADDRESS  = 8'h30;
   localparam logic [7:0] HOLD_COUNT_ADDRESS   = 8'h34;
 
-  localparam logic [31:0] ID_VALUE         = 32'h4557_4301;
+  localparam logic [31:0] ID_VALUE         = 32'h4557_4302;
   localparam logic [31:0] PARAMETERS_VALUE = {16'h0000, 8'(RECORD_FIFO_DEPTH), 4'h0, 4'(PROFILE_ENGINES)};
 
   function automatic logic register_present(input logic [7:0] address);
@@ -61,6 +62,7 @@ module ewc_registers (
       THRESHOLD_ADDRESS,
       WIDTH_LIMITS_ADDRESS,
       GAP_LIMITS_ADDRESS,
+      COLUMN_WINDOW_ADDRESS,
       GROUP_COUNT_ADDRESS,
       EDGE_COUNT_ADDRESS,
       RECORD_COUNT_ADDRESS,
@@ -80,29 +82,33 @@ module ewc_registers (
   // Settings
   // --------------------------------------------------------------------------
 
-  localparam int SETTINGS = 3;
+  localparam int SETTINGS = 4;
 
   localparam logic [8*SETTINGS-1:0] SETTING_ADDRESS = {
+    COLUMN_WINDOW_ADDRESS,
     GAP_LIMITS_ADDRESS,
     WIDTH_LIMITS_ADDRESS,
     THRESHOLD_ADDRESS
   };
 
   localparam logic [32*SETTINGS-1:0] SETTING_MASK = {
+    32'h03FF_03FF,
     32'h3FFF_3FFF,
     32'h3FFF_3FFF,
     32'h0000_FFFF
   };
 
   localparam logic [32*SETTINGS-1:0] SETTING_RESET = {
+    {6'b0, COLUMN_LAST_RESET, 6'b0, COLUMN_FIRST_RESET},
     {2'b00, LIMIT_MAX_RESET, 2'b00, LIMIT_MIN_RESET},
     {2'b00, LIMIT_MAX_RESET, 2'b00, LIMIT_MIN_RESET},
     {16'h0000, MAGNITUDE_THRESHOLD_RESET, GREY_THRESHOLD_RESET}
   };
 
   // Each byte lane is its own bank, so a strobe needs no merge with the old
-  // value. The gates also open during reset, because a two-state simulation
-  // that starts in reset sees no reset edge and would never load the reset value.
+  // value. The settings are read by clk without a register between, so they
+  // take their reset value on the clock, through a gate that also opens in
+  // reset, and every change that reaches clk is a timed path.
   for (genvar index = 0; index < SETTINGS; index++) begin : g_setting
     for (genvar lane = 0; lane < 4; lane++) begin : g_lane
       if (SETTING_MASK[32 * index + 8 * lane +: 8] != 8'h00) begin : g_used
@@ -119,7 +125,7 @@ module ewc_registers (
           .gated_clk   (lane_clock)
         );
 
-        always_ff @(posedge lane_clock or negedge axi_reset_n) begin
+        always_ff @(posedge lane_clock) begin
           if (!axi_reset_n) begin
             lane_value <= SETTING_RESET[32 * index + 8 * lane +: 8];
           end else begin
@@ -139,14 +145,15 @@ module ewc_registers (
   // --------------------------------------------------------------------------
 
   // Every command bit is high for one axi_clk cycle after its write, and only
-  // where the strobe of byte 0 is high.
+  // where the strobe of byte 0 is high. The bits are cleared on the clock,
+  // since clk samples them.
   logic control_write;
   logic status_write;
 
   assign control_write = write_enable & (write_address == CONTROL_ADDRESS) & write_strobe[0];
   assign status_write  = write_enable & (write_address == STATUS_ADDRESS) & write_strobe[0];
 
-  always_ff @(posedge axi_clk or negedge axi_reset_n) begin
+  always_ff @(posedge axi_clk) begin
     if (!axi_reset_n) begin
       flush_command       <= 1'b0;
       clear_command       <= 1'b0;
@@ -176,7 +183,7 @@ module ewc_registers (
   assign register_value[4]  = settings[0];
   assign register_value[5]  = settings[1];
   assign register_value[6]  = settings[2];
-  assign register_value[7]  = 32'b0;
+  assign register_value[7]  = settings[3];
   assign register_value[8]  = counters[0];
   assign register_value[9]  = counters[1];
   assign register_value[10] = counters[2];

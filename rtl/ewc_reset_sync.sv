@@ -13,8 +13,11 @@ module ewc_reset_sync (
   logic stage2_n;
 
   // Both edges of the reset are taken on the clock, so the domain enters and
-  // leaves reset on an edge. The registers behind it then clear through their
-  // reset pins, and that change is not timed by the constraints.
+  // leaves reset on an edge. A register whose value reaches the other domain
+  // or a port is cleared on the clock at the next edge, and those valids and
+  // readies take reset_out_n directly, so each such change is a timed path.
+  // The other registers clear through their reset pins, which the timer
+  // leaves untimed, and their outputs stay inside the domain.
   always_ff @(posedge clk) begin
     stage1_n <= reset_in_n;
     stage2_n <= stage1_n;

@@ -28,6 +28,7 @@ module ewc_tb;
   localparam int EVENT_FLUSH_WAIT  = 8;
   localparam int EVENT_DRAIN       = 9;
   localparam int EVENT_MARK        = 10;
+  localparam int EVENT_FRAME_WRITE = 11;
 
   localparam int FLAG_STOP          = 'h01;
   localparam int FLAG_ADDRESS_FIRST = 'h02;
@@ -56,7 +57,9 @@ module ewc_tb;
   localparam int EPOCH_EXACT  = 'h1;
   localparam int EPOCH_TIMED  = 'h2;
 
+  localparam logic [7:0]  ID_ADDRESS     = 8'h00;
   localparam logic [7:0]  STATUS_ADDRESS = 8'h08;
+  localparam logic [31:0] IDENTIFIER     = 32'h45574302;
   localparam logic [11:0] NO_EDGE        = 12'h040;
 
   // Limits that the specification gives
@@ -274,6 +277,8 @@ module ewc_tb;
   logic [31:0] event_mask;
   int          event_aux;
   longint      event_until;
+  longint      edge_write_from;
+  bit          edge_group_offered;
 
   // AXI master
   int          axi_percent;
@@ -391,9 +396,14 @@ module ewc_tb;
 
   task automatic load_case();
     string base;
+    string folder;
     logic [63:0] word;
 
-    base = {"tests/cases/", test_name};
+    // The patched copy of the sources keeps its cases in a folder of its own.
+    if (!$value$plusargs("cases=%s", folder)) begin
+      folder = "tests/cases/";
+    end
+    base = {folder, test_name};
     $readmemh({base, ".inf"}, info_words);
     $readmemh({base, ".pix"}, pixel_words);
     $readmemh({base, ".evt"}, event_words);
@@ -603,6 +613,9 @@ module ewc_tb;
           error($sformatf("read 0x%02x: 0x%08x, expected 0x%08x (mask 0x%08x)", event_address,
                           data, event_data, event_mask));
         end
+        if (event_address == ID_ADDRESS && data !== IDENTIFIER) begin
+          error($sformatf("ID read 0x%08x, the identifier is 0x%08x", data, IDENTIFIER));
+        end
       end
       CHECK_GROUPS: begin
         if (longint'(data) != read_groups) begin
@@ -776,8 +789,8 @@ module ewc_tb;
       end
     end
     if (!axi_loose) begin
-      write_busy = event_active && (event_kind == EVENT_WRITE || event_kind == EVENT_SAME_EDGE)
-                   && !response_taken;
+      write_busy = event_active && (event_kind == EVENT_WRITE || event_kind == EVENT_SAME_EDGE
+                                    || event_kind == EVENT_FRAME_WRITE) && !response_taken;
       if (s_axi_arready !== !s_axi_rvalid) begin
         error($sformatf("arready %0d with rvalid %0d", s_axi_arready, s_axi_rvalid));
       end
@@ -894,6 +907,19 @@ module ewc_tb;
       EVENT_READ: begin
         start_read(event_address);
       end
+      EVENT_FRAME_WRITE: begin
+        // Started only before a rising edge of axi_clk with every ready high,
+        // so that the write is taken at the next edge and the group
+        // event_param cycles later.
+        if (offering || axi_clk || !rst_n || !pix_ready || !s_axi_awready || !s_axi_wready) begin
+          started = 1'b0;
+          return;
+        end
+        event_flags &= ~(FLAG_ADDRESS_FIRST | FLAG_DATA_FIRST);
+        start_write();
+        edge_write_from = cycle;
+        edge_group_offered = 1'b0;
+      end
       EVENT_FLUSH_WAIT: begin
         start_read(STATUS_ADDRESS);
         poll_pending = 1'b1;
@@ -979,6 +1005,24 @@ module ewc_tb;
           s_axi_rready = 1'b1;
         end
         done = response_taken && read_done;
+      end
+      EVENT_FRAME_WRITE: begin
+        if (!edge_group_offered && cycle >= edge_write_from + event_param) begin
+          offer(pixel_words[accepted]);
+          edge_group_offered = 1'b1;
+        end
+        if (write_outstanding) begin
+          s_axi_bready = 1'b1;
+        end
+        if (response_taken && accepted > event_position) begin
+          if (address_edge != data_edge
+              || accept_cycle[event_position] != address_edge + event_param) begin
+            error($sformatf("write of 0x%02x taken at cycle %0d and group %0d at cycle %0d, not %0d cycles later",
+                            event_address, address_edge, event_position,
+                            accept_cycle[event_position], event_param));
+          end
+          done = 1'b1;
+        end
       end
       EVENT_READ: begin
         if (read_abandoned) begin
@@ -1095,7 +1139,8 @@ module ewc_tb;
       if ((flags & FLAG_STOP) != 0) begin
         return 1'b1;
       end
-      if (frame_start && (kind == EVENT_WRITE || kind == EVENT_SAME_EDGE)) begin
+      if (frame_start && (kind == EVENT_WRITE || kind == EVENT_SAME_EDGE
+                          || kind == EVENT_FRAME_WRITE)) begin
         return 1'b1;
       end
       scan++;
@@ -1103,9 +1148,17 @@ module ewc_tb;
     return 1'b0;
   endfunction
 
-  task automatic feed();
-    logic [39:0] word;
+  task automatic offer(logic [39:0] word);
+    offering = 1'b1;
+    offering_frame_start = word[PIXEL_FRAME_START];
+    offer_now = 1'b0;
+    pix_valid = 1'b1;
+    pix_data = word[31:0];
+    pix_sof = word[PIXEL_SOF];
+    pix_eol = word[PIXEL_EOL];
+  endtask
 
+  task automatic feed();
     if (offering) begin
       return;
     end
@@ -1115,13 +1168,7 @@ module ewc_tb;
       if (!offer_now && gap_percent > 0 && percent_draw() < gap_percent) begin
         gap_left = int'(random_next() % 6);
       end else begin
-        word = pixel_words[accepted];
-        offering = 1'b1;
-        offering_frame_start = word[PIXEL_FRAME_START];
-        offer_now = 1'b0;
-        pix_data = word[31:0];
-        pix_sof = word[PIXEL_SOF];
-        pix_eol = word[PIXEL_EOL];
+        offer(pixel_words[accepted]);
       end
     end
     pix_valid = offering;
@@ -1378,6 +1425,8 @@ module ewc_tb;
     dense_end_cycle = 0;
     event_index = 0;
     event_active = 1'b0;
+    edge_write_from = 0;
+    edge_group_offered = 1'b0;
     axi_percent = 0;
     address_taken = 1'b0;
     data_taken = 1'b0;
