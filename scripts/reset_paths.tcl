@@ -47,6 +47,7 @@ if {[info exists ::env(PATHS_PLANT)] && $::env(PATHS_PLANT)} {
   set reset_net ""
   foreach inst [$block getInsts] {
     set name [$inst getName]
+    if {[$inst findITerm RESET_B] eq "NULL"} continue
     if {[string match u_edge_buffer.head_valid* $name]} {
       set planted $inst
     }
