@@ -32,7 +32,11 @@ which it keeps as WORK/ewc_<corner>.model.lib:
   path (test_mode in shift mode), set in the next round;
 * a setup or hold arc where the flat block checks an input and the view has
   no arc of that kind, at the clock of the flat path, which starts
-  pessimistic and is set in the next round.
+  pessimistic and is set in the next round;
+* where the worst flat path of an input runs to an output (in shift mode
+  the resets take the valids and readies through a gate), the input's
+  margin is added to that input to output arc, since a check margin would
+  not move the view.
 
 The wrapper is timed again after each change until no port of either mode is
 less than GUARD - 1 ps more pessimistic than the flat block (the slacks are
@@ -407,6 +411,14 @@ def main(views, database, work, threads):
         outputs = run_sessions(jobs, folder, threads)
 
         rows, needed, cannot, changes = [], {}, [], 0
+
+        # Input to output arcs of this mode and corner whose flat path is
+        # the input's worst, for the transition and side
+        def binding_through(port, rf, side, flat_slack):
+            return [(source, sink)
+                    for (source, sink, through_rf, through_side), slack in flat_through[mode_corner].items()
+                    if source == port and through_rf == rf and through_side == side and slack is not None
+                    and abs(slack - flat_slack) < 0.0015 and (source, sink) in through[corner]]
         settle, fresh = fresh, set()
         # The input to output arcs first: in the first round, whose arcs have
         # the delay zero at the port's load, each offset is set; later it is
@@ -436,6 +448,7 @@ def main(views, database, work, threads):
                 changes += 1
         for mode in MODES:
             for corner in CORNERS:
+                mode_corner = "%s_%s" % (mode, corner)
                 text = outputs["model_%s_%s" % (mode, corner)]
                 if complaints(text):
                     sys.exit("model %s %s: %s (see %s)" % (mode, corner, complaints(text)[0], folder))
@@ -482,6 +495,15 @@ def main(views, database, work, threads):
                         elif directions[port] == "input" and clock and kind not in kinds[corner].get(port, set()) \
                              and (clock, kind) not in added[corner].get(port, []):
                             cannot.append((mode, corner, port, rf, side, flat_slack))
+                        elif binding_through(port, rf, side, flat_slack):
+                            # The input's worst flat path runs to an output, so
+                            # a check margin would not move the view: the
+                            # input to output arcs of that path take it.
+                            for source, sink in binding_through(port, rf, side, flat_slack):
+                                table_offsets = through[corner][source, sink][1]
+                                table_offsets[rf, side] = table_offsets.get((rf, side), 0.0) + optimism
+                                unsettled.update((source, sink))
+                            changes += 1
                         else:
                             needed[corner, key] = max(needed.get((corner, key), 0.0), optimism)
         # One view serves both modes, so it takes the larger margin.
