@@ -14,8 +14,8 @@ The channel is delivered as one hard macro, ``ewc``, in IHP SG13G2. It is
 hardened flat with eight SRAM macros of the kit inside. ``make views`` writes
 the views in the following table under ``build/ewc/views/`` from the final
 database (``flow/views.mk``, ``flow/views.tcl``). Every figure in this
-document comes from run r23, a clean build of commit e7be2ba that is signed
-off.
+document comes from run r36, a build of commit 7454d26 from an empty folder
+that is signed off, with the views of commit 862689b.
 
 .. list-table::
    :header-rows: 1
@@ -47,7 +47,7 @@ off.
      - standalone constraints of each mode at each corner (section 6)
 
 The corners are slow (1.08 V, 125 C), typical (1.2 V, 25 C) and fast
-(1.32 V, -40 C). The netlist keeps the 134 antenna diodes, because the
+(1.32 V, -40 C). The netlist keeps the 143 antenna diodes, because the
 parasitics name their pins. The parasitics are those of sign-off: the same
 extraction rules, the kit's cut resistances and the same capacitance scaling,
 written as scaled values so that any SPEF reader takes them.
@@ -130,10 +130,10 @@ given in the following table together with the share of the 3% limit that is
 left to the chip's grid, since the two drops add.
 
 ========  ====================  ==========  =============================
-Rail      Block drop (r23)      Limit       Left to the chip's grid
+Rail      Block drop (r36)      Limit       Left to the chip's grid
 ========  ====================  ==========  =============================
-``VDD``   0.076% (0.92 mV)      3%          2.924% (35.1 mV at 1.2 V)
-``VSS``   0.062% (0.75 mV)      3%          2.938% (35.3 mV at 1.2 V)
+``VDD``   0.063% (0.75 mV)      3%          2.937% (35.2 mV at 1.2 V)
+``VSS``   0.085% (1.02 mV)      3%          2.915% (35.0 mV at 1.2 V)
 ========  ====================  ==========  =============================
 
 4 Clocks and resets
@@ -145,7 +145,7 @@ edges are aligned with those of ``clk``. The block times every path between
 the two clocks as a synchronous path.
 
 ``clk`` enters the block through an ``sg13g2_buf_16`` fixed at its pin, and
-``axi_clk`` through a chain of ``sg13g2_buf_4`` (eight in run r23) followed
+``axi_clk`` through a chain of ``sg13g2_buf_4`` (seven in run r36) followed
 by its own ``sg13g2_buf_16``. The chain holds the mean register arrival of
 ``axi_clk`` within 150 ps of that of ``clk`` at slow and fast, with an
 ``sg13g2_buf_4`` driving each clock pin, as the constraints assume. Below the
@@ -153,7 +153,7 @@ pin buffers each clock has a buffered trunk, and every register hangs three
 cells below a sink of that trunk: a clock gate (or an ``sg13g2_buf_1`` that
 stands in for one above free-running registers), an ``sg13g2_buf_4`` driver
 and an ``sg13g2_buf_2`` leaf. The SRAM clock pins are taken from higher up
-the trunk, and are clocked 0.35 ns to 0.65 ns before their capture registers
+the trunk, and are clocked 0.38 ns to 0.70 ns before their capture registers
 at slow.
 
 The insertion delays and the skew that the chip must hold between the two
@@ -161,11 +161,11 @@ clock pins are given in the following table, made by
 ``scripts/view_check_timing.tcl``. The means are over the registers of each
 clock, SRAMs aside, from the block's pin with no driver, which is how the
 Liberty views see the pins. With the ``sg13g2_buf_4`` drivers, sign-off
-measured means of 1.915 ns (``clk``) and 1.987 ns (``axi_clk``) at slow,
-1.228 ns and 1.235 ns at typical, and 0.844 ns and 0.829 ns at fast. The
-driver adds more to ``clk``, whose pin carries 19 fF at slow (the input of
-its ``sg13g2_buf_16`` and the wire), than to ``axi_clk``, whose pin carries
-12 fF. The skew limits come from the worst setup and hold slacks of the
+measured means of 1.846 ns (``clk``) and 1.887 ns (``axi_clk``) at slow,
+1.174 ns and 1.169 ns at typical, and 0.797 ns and 0.780 ns at fast. The
+driver adds more to ``clk``, whose pin carried 19 fF at slow in run r23 (the
+input of its ``sg13g2_buf_16`` and the wire), than to ``axi_clk``, whose pin
+carried 12 fF. The skew limits come from the worst setup and hold slacks of the
 paths between the two clocks, with the drivers of the constraints.
 
 .. list-table::
@@ -180,29 +180,29 @@ paths between the two clocks, with the drivers of the constraints.
      - axi_clk may be late by (ps)
      - axi_clk may be early by (ps)
    * - slow
-     - 1.859
-     - 1.944
-     - 85
-     - 3.846 / 0.614
-     - 2.937 / 0.587
-     - 614
-     - 587
+     - 1.785
+     - 1.847
+     - 62
+     - 3.722 / 0.553
+     - 3.068 / 0.555
+     - 553
+     - 555
    * - typ
-     - 1.195
-     - 1.210
-     - 15
-     - 5.006 / 0.406
-     - 4.523 / 0.273
-     - 406
-     - 273
+     - 1.138
+     - 1.145
+     - 7
+     - 4.969 / 0.372
+     - 4.658 / 0.282
+     - 372
+     - 282
    * - fast
-     - 0.824
-     - 0.815
+     - 0.776
+     - 0.767
      - -9
-     - 5.67 / 0.28
-     - 5.431 / 0.109
-     - 280
-     - 109
+     - 5.662 / 0.242
+     - 5.505 / 0.13
+     - 242
+     - 130
 
 ``axi_clk`` must therefore reach its pin at most 109 ps before and at most
 280 ps after ``clk`` reaches its own, at the fast corner, and within the
@@ -263,32 +263,36 @@ by port, and writes the view from the model:
   table above: 1.05 times the slope for the longest path and 0.95 times for
   the shortest, so that the view follows the flat block at other loads too.
   ``write_timing_model`` leaves most of the variation out of the arcs; the
-  rest of it, which rests on the clock insertion (1.86 ns on average for
+  rest of it, which rests on the clock insertion (1.85 ns on average for
   ``clk`` at slow) at the launching, capturing and reference registers, is
   taken up by the margins below.
 * Beside each clock-to-output arc, which holds the longest path, the view has
   an arc of the same pins for the shortest path, which a timer takes for
   hold. The model held the longest path only and gave it for hold too, which
   left hold at the receiver of ``pix_ready``, driven by several registers
-  through logic, 1.79 ns optimistic at slow. OpenSTA keeps only one of two
+  through logic, 1.89 ns optimistic at slow. OpenSTA keeps only one of two
   arcs with the same pins, type and condition, and takes an arc without a
   condition only where no arc with one applies, so the two arcs carry the
   conditions ``scan_en | !scan_en`` (longest) and ``test_mode | !test_mode``
   (shortest), which hold in every mode and keep both arcs enabled; a timer
   then takes the larger of the two for setup and the smaller for hold.
-* In shift mode ``axi_rst_n`` goes straight to ``s_axi_awready``,
-  ``s_axi_wready`` and ``s_axi_arready``, whose worst paths in that mode start
-  at the pin, and which the model, having no arcs from input to output, did
-  not time. The view has a longest and a shortest arc from ``axi_rst_n`` to
-  each of them, under the condition ``test_mode``, so that they are off in
-  func mode with ``test_mode`` held low. Without them, the margins would have
-  raised the clock-to-output arcs of these outputs by 7.4 ns to 7.8 ns, in
-  func mode too.
+* In shift mode each reset goes straight from its pin through a gate to the
+  valids and readies of its domain (``axi_rst_n`` to ``s_axi_awready``,
+  ``s_axi_wready``, ``s_axi_arready``, ``s_axi_bvalid`` and ``s_axi_rvalid``,
+  ``rst_n`` to ``pix_ready``, ``edge_valid`` and ``rec_valid``), whose worst
+  paths in that mode start at the pin, and which the model, having no arcs
+  from input to output, did not time. The view has a longest and a shortest
+  arc from the reset to each of them, under the condition ``test_mode``, so
+  that they are off in func mode with ``test_mode`` held low. Without them,
+  the margins would have raised the clock-to-output arcs of these outputs by
+  several nanoseconds (7.4 ns to 7.8 ns in run r23), in func mode too. Where
+  the worst path from a reset in shift mode is such an arc, the reset's
+  margin goes on that arc, since a check margin would not move it.
 * ``rst_n`` and ``axi_rst_n`` get hold arcs, for the removal checks of shift
   mode, where the resets reach the registers straight from the pins. In func
   mode the flat block bounds each reset to 7.04 ns up to the first stage of
   its synchronizer, an internal pin that a view cannot name, and the model
-  timed the reset against the capture clock period instead (8.76 ns
+  timed the reset against the capture clock period instead (8.71 ns
   optimistic at ``axi_rst_n`` at slow). The view holds the bound as the setup
   arc of the reset, raised until its slack is no larger than the flat block's.
 * Then every arc and transition gets a margin, the difference between the
@@ -296,14 +300,13 @@ by port, and writes the view from the model:
   more pessimistic in either mode: setup and hold constraints of the inputs
   raised, longest delays raised and shortest lowered. One view serves both
   modes, so the mode that needs the larger margin sets it, and the view is
-  more pessimistic in the other (up to 1.15 ns at ``rst_n`` in func mode and
-  654 ps at ``axi_rst_n`` in shift mode, both at slow, where the other mode's
-  reset timing sets the arc).
+  more pessimistic in the other (up to 295 ps at ``axi_rst_n`` in shift mode
+  at slow, where func mode's reset timing sets the arc).
 
 After each change the views are timed again in the wrapper, until no port and
 transition of either mode is less than 4 ps more pessimistic than the flat
-block (on run r23's layout, three rounds of 2,741, 54 and 6 changes and a
-fourth that found none). The step fails if that is not reached, and where
+block (on run r36's layout, four rounds of 2,683, 110, 12 and 12 changes
+and a fifth that found none). The step fails if that is not reached, and where
 the flat block checks a port that a view does not. The comparisons, the
 margins and the timing models are kept under ``build/ewc/view_margins/``
 (``comparison.tsv``, ``margins.tsv``, ``ewc_<corner>.model.lib``), and the
@@ -328,7 +331,7 @@ The worst port slack of each interface, flat on the final database with
 sign-off's constraints and parasitics and through the Liberty view in a
 wrapper netlist, is given in the following table for both modes and every
 corner, made by ``scripts/view_check_timing.tcl`` (``make check-views``) on
-the views of run r23. The wrapper has
+the views of run r36. The wrapper has
 the block's ports, the same clocks and port budgets, with each reference pin
 replaced by its clock arrival in the flat block under the view's own
 constraints, which have no clock drivers, and without the derates, which the
@@ -337,78 +340,78 @@ margins hold. The pessimism is the flat slack less the view's.
 =====  ======  =========  =========  ================  ================  ==============  ===============  ===============  ==============
 Mode   Corner  Interface  Direction  Setup, flat (ns)  Setup, view (ns)  Pessimism (ps)  Hold, flat (ns)  Hold, view (ns)  Pessimism (ps)
 =====  ======  =========  =========  ================  ================  ==============  ===============  ===============  ==============
-func   slow    Pixels     input      0.244             0.239             5               0.398            0.393            5
-func   slow    Pixels     output     0.905             0.900             5               0.742            0.737            5
-func   slow    Edge map   input      0.588             0.583             5               0.959            0.954            5
-func   slow    Edge map   output     1.923             1.918             5               0.650            0.645            5
-func   slow    Records    input      0.146             0.027             119             1.237            1.232            5
-func   slow    Records    output     1.784             1.779             5               0.496            0.491            5
-func   slow    AXI4-Lite  input      4.012             4.007             5               0.415            0.410            5
-func   slow    AXI4-Lite  output     6.480             6.475             5               0.473            0.468            5
-func   slow    rst_n      input      2.409             1.290             1119            -                0.765            -
-func   slow    axi_rst_n  input      1.385             1.380             5               -                0.417            -
-func   slow    Scan       input      3.708             3.703             5               0.586            0.581            5
-func   slow    Scan       output     4.033             4.028             5               0.505            0.500            5
-func   typ     Pixels     input      1.475             1.470             5               0.240            0.235            5
-func   typ     Pixels     output     2.015             2.009             6               0.447            0.442            5
-func   typ     Edge map   input      1.702             1.697             5               0.539            0.534            5
-func   typ     Edge map   output     2.473             2.468             5               0.398            0.393            5
-func   typ     Records    input      1.288             1.228             60              0.748            0.743            5
-func   typ     Records    output     2.327             2.322             5               0.305            0.299            6
-func   typ     AXI4-Lite  input      5.773             5.768             5               0.242            0.237            5
-func   typ     AXI4-Lite  output     7.203             7.198             5               0.266            0.261            5
-func   typ     rst_n      input      3.597             2.835             762             -                0.415            -
-func   typ     axi_rst_n  input      2.461             2.456             5               -                0.241            -
-func   typ     Scan       input      4.388             4.383             5               0.307            0.302            5
-func   typ     Scan       output     4.549             4.544             5               0.321            0.316            5
-func   fast    Pixels     input      2.193             2.188             5               0.148            0.143            5
-func   fast    Pixels     output     2.609             2.604             5               0.289            0.284            5
-func   fast    Edge map   input      2.330             2.325             5               0.308            0.303            5
-func   fast    Edge map   output     2.787             2.782             5               0.248            0.243            5
-func   fast    Records    input      1.923             1.904             19              0.478            0.473            5
-func   fast    Records    output     2.617             2.612             5               0.190            0.185            5
-func   fast    AXI4-Lite  input      6.716             6.711             5               0.131            0.126            5
-func   fast    AXI4-Lite  output     7.615             7.610             5               0.155            0.150            5
-func   fast    rst_n      input      4.263             3.740             523             -                0.207            -
-func   fast    axi_rst_n  input      3.055             3.050             5               -                0.133            -
-func   fast    Scan       input      4.750             4.745             5               0.154            0.149            5
-func   fast    Scan       output     4.854             4.849             5               0.200            0.195            5
-shift  slow    Pixels     input      28.404            28.399            5               0.398            0.393            5
-shift  slow    Pixels     output     29.016            29.011            5               0.782            0.776            6
-shift  slow    Edge map   input      29.048            29.043            5               0.959            0.954            5
-shift  slow    Edge map   output     30.384            30.378            6               0.650            0.645            5
-shift  slow    Records    input      28.906            28.787            119             1.237            1.232            5
-shift  slow    Records    output     30.544            30.539            5               0.496            0.491            5
-shift  slow    AXI4-Lite  input      27.532            27.527            5               0.415            0.410            5
-shift  slow    AXI4-Lite  output     22.658            22.653            5               0.473            0.468            5
-shift  slow    rst_n      input      27.663            27.658            5               0.770            0.765            5
-shift  slow    axi_rst_n  input      22.658            22.116            542             0.422            0.417            5
-shift  slow    Scan       input      30.076            30.071            5               0.586            0.581            5
-shift  slow    Scan       output     30.402            30.396            6               0.506            0.500            6
-shift  typ     Pixels     input      29.635            29.630            5               0.240            0.235            5
-shift  typ     Pixels     output     30.143            30.138            5               0.472            0.466            6
-shift  typ     Edge map   input      30.162            30.157            5               0.539            0.534            5
-shift  typ     Edge map   output     30.933            30.928            5               0.398            0.393            5
-shift  typ     Records    input      30.048            29.988            60              0.748            0.743            5
-shift  typ     Records    output     31.087            31.082            5               0.304            0.299            5
-shift  typ     AXI4-Lite  input      29.293            29.288            5               0.242            0.237            5
-shift  typ     AXI4-Lite  output     23.113            23.108            5               0.266            0.261            5
-shift  typ     rst_n      input      29.208            29.203            5               0.420            0.415            5
-shift  typ     axi_rst_n  input      23.113            23.108            5               0.246            0.241            5
-shift  typ     Scan       input      30.756            30.751            5               0.307            0.302            5
-shift  typ     Scan       output     30.917            30.912            5               0.321            0.316            5
-shift  fast    Pixels     input      30.353            30.348            5               0.148            0.143            5
-shift  fast    Pixels     output     30.748            30.743            5               0.306            0.301            5
-shift  fast    Edge map   input      30.790            30.785            5               0.308            0.303            5
-shift  fast    Edge map   output     31.247            31.242            5               0.248            0.243            5
-shift  fast    Records    input      30.683            30.664            19              0.478            0.473            5
-shift  fast    Records    output     31.377            31.372            5               0.190            0.185            5
-shift  fast    AXI4-Lite  input      30.236            30.231            5               0.131            0.126            5
-shift  fast    AXI4-Lite  output     23.363            23.358            5               0.155            0.150            5
-shift  fast    rst_n      input      30.113            30.108            5               0.212            0.207            5
-shift  fast    axi_rst_n  input      23.363            23.358            5               0.138            0.133            5
-shift  fast    Scan       input      31.118            31.113            5               0.154            0.149            5
-shift  fast    Scan       output     31.222            31.217            5               0.200            0.195            5
+func   slow    Pixels     input      0.155             0.150             5               0.638            0.633            5
+func   slow    Pixels     output     0.825             0.820             5               0.729            0.724            5
+func   slow    Edge map   input      1.269             1.264             5               0.342            0.337            5
+func   slow    Edge map   output     0.638             0.633             5               0.644            0.639            5
+func   slow    Records    input      0.279             0.274             5               1.024            1.019            5
+func   slow    Records    output     0.910             0.905             5               0.614            0.609            5
+func   slow    AXI4-Lite  input      4.353             4.348             5               0.372            0.367            5
+func   slow    AXI4-Lite  output     6.582             6.577             5               0.515            0.510            5
+func   slow    rst_n      input      2.492             2.487             5               -                0.826            -
+func   slow    axi_rst_n  input      1.495             1.490             5               -                0.377            -
+func   slow    Scan       input      3.643             3.638             5               0.570            0.565            5
+func   slow    Scan       output     4.104             4.099             5               0.730            0.725            5
+func   typ     Pixels     input      1.476             1.471             5               0.387            0.382            5
+func   typ     Pixels     output     1.926             1.921             5               0.444            0.439            5
+func   typ     Edge map   input      2.112             2.107             5               0.202            0.197            5
+func   typ     Edge map   output     1.673             1.668             5               0.391            0.386            5
+func   typ     Records    input      1.356             1.351             5               0.620            0.615            5
+func   typ     Records    output     1.724             1.719             5               0.369            0.364            5
+func   typ     AXI4-Lite  input      5.913             5.908             5               0.222            0.217            5
+func   typ     AXI4-Lite  output     7.265             7.260             5               0.282            0.277            5
+func   typ     rst_n      input      3.657             3.652             5               -                0.472            -
+func   typ     axi_rst_n  input      2.522             2.517             5               -                0.231            -
+func   typ     Scan       input      4.356             4.351             5               0.329            0.324            5
+func   typ     Scan       output     4.619             4.614             5               0.432            0.427            5
+func   fast    Pixels     input      2.215             2.210             5               0.250            0.245            5
+func   fast    Pixels     output     2.544             2.539             5               0.283            0.278            5
+func   fast    Edge map   input      2.578             2.573             5               0.109            0.104            5
+func   fast    Edge map   output     2.261             2.256             5               0.250            0.245            5
+func   fast    Records    input      1.975             1.970             5               0.392            0.387            5
+func   fast    Records    output     2.175             2.170             5               0.220            0.215            5
+func   fast    AXI4-Lite  input      6.808             6.803             5               0.115            0.110            5
+func   fast    AXI4-Lite  output     7.640             7.635             5               0.173            0.168            5
+func   fast    rst_n      input      4.312             4.307             5               -                0.270            -
+func   fast    axi_rst_n  input      3.108             3.103             5               -                0.123            -
+func   fast    Scan       input      4.731             4.726             5               0.184            0.179            5
+func   fast    Scan       output     4.904             4.899             5               0.257            0.252            5
+shift  slow    Pixels     input      28.315            28.310            5               0.638            0.633            5
+shift  slow    Pixels     output     21.707            21.702            5               0.768            0.763            5
+shift  slow    Edge map   input      29.729            29.724            5               0.342            0.337            5
+shift  slow    Edge map   output     21.439            21.432            7               0.644            0.639            5
+shift  slow    Records    input      29.039            29.034            5               1.024            1.019            5
+shift  slow    Records    output     21.984            21.979            5               0.614            0.609            5
+shift  slow    AXI4-Lite  input      27.873            27.868            5               0.372            0.367            5
+shift  slow    AXI4-Lite  output     22.516            22.509            7               0.514            0.510            4
+shift  slow    rst_n      input      21.439            21.432            7               0.831            0.826            5
+shift  slow    axi_rst_n  input      22.516            22.226            290             0.382            0.377            5
+shift  slow    Scan       input      30.011            30.006            5               0.570            0.565            5
+shift  slow    Scan       output     30.472            30.467            5               0.730            0.725            5
+shift  typ     Pixels     input      29.636            29.631            5               0.387            0.382            5
+shift  typ     Pixels     output     22.518            22.513            5               0.468            0.463            5
+shift  typ     Edge map   input      30.572            30.567            5               0.202            0.197            5
+shift  typ     Edge map   output     22.363            22.358            5               0.391            0.386            5
+shift  typ     Records    input      30.116            30.111            5               0.620            0.615            5
+shift  typ     Records    output     22.699            22.694            5               0.369            0.364            5
+shift  typ     AXI4-Lite  input      29.433            29.428            5               0.222            0.217            5
+shift  typ     AXI4-Lite  output     23.025            23.020            5               0.282            0.277            5
+shift  typ     rst_n      input      22.363            22.358            5               0.477            0.472            5
+shift  typ     axi_rst_n  input      23.025            23.020            5               0.236            0.231            5
+shift  typ     Scan       input      30.724            30.719            5               0.329            0.324            5
+shift  typ     Scan       output     30.987            30.982            5               0.432            0.427            5
+shift  fast    Pixels     input      30.375            30.370            5               0.250            0.245            5
+shift  fast    Pixels     output     22.966            22.961            5               0.299            0.294            5
+shift  fast    Edge map   input      31.038            31.033            5               0.109            0.104            5
+shift  fast    Edge map   output     22.877            22.872            5               0.250            0.245            5
+shift  fast    Records    input      30.735            30.730            5               0.392            0.387            5
+shift  fast    Records    output     23.091            23.086            5               0.220            0.215            5
+shift  fast    AXI4-Lite  input      30.328            30.323            5               0.115            0.110            5
+shift  fast    AXI4-Lite  output     23.305            23.300            5               0.173            0.168            5
+shift  fast    rst_n      input      22.877            22.872            5               0.275            0.270            5
+shift  fast    axi_rst_n  input      23.305            23.300            5               0.128            0.123            5
+shift  fast    Scan       input      31.099            31.094            5               0.184            0.179            5
+shift  fast    Scan       output     31.272            31.267            5               0.257            0.252            5
 =====  ======  =========  =========  ================  ================  ==============  ===============  ===============  ==============
 
 The check compares every port and transition, for setup and hold, and fails
@@ -416,9 +419,8 @@ where a view is optimistic or does not check what the flat block checks. Its
 summary is given in the following table. The least pessimism is 4 ps or
 5 ps, the margin of 5 ps less the rounding of the slacks to 1 ps, and hold is
 5 ps or 6 ps pessimistic at every port. The largest setup pessimism is at the
-resets, whose arcs serve both modes (see above). Among the other ports it is
-at ``rec_ready`` (119 ps at slow), where the timing model itself was already
-that pessimistic and got no margin.
+resets in shift mode, whose arcs serve both modes (see above). Among the
+other ports it is at most 11 ps (``rec_data[27]`` at slow).
 
 .. list-table::
    :header-rows: 1
@@ -436,89 +438,87 @@ that pessimistic and got no margin.
      - slow
      - 932
      - 4
-     - 1145 (rst_n)
+     - 11 (rec_data[27])
      - 5
-     - 6 (edge_data[42])
+     - 6 (edge_data[24])
      - 0
      - 0
    * - func
      - typ
      - 932
+     - 4
+     - 7 (rec_data[28])
      - 5
-     - 782 (rst_n)
-     - 5
-     - 6 (rec_data[24])
+     - 6 (edge_data[38])
      - 0
      - 0
    * - func
      - fast
      - 932
      - 5
-     - 523 (rst_n)
-     - 5
-     - 6 (edge_data[16])
+     - 6 (edge_data[28])
+     - 4
+     - 5 (pix_valid)
      - 0
      - 0
    * - shift
      - slow
      - 936
      - 4
-     - 654 (axi_rst_n)
-     - 5
-     - 6 (pix_ready)
+     - 295 (axi_rst_n)
+     - 4
+     - 6 (edge_data[39])
      - 0
      - 0
    * - shift
      - typ
      - 936
+     - 4
+     - 22 (rst_n)
      - 5
-     - 73 (axi_rst_n)
-     - 5
-     - 6 (pix_ready)
+     - 6 (scan_out[1])
      - 0
      - 0
    * - shift
      - fast
      - 936
      - 5
-     - 54 (axi_rst_n)
-     - 5
+     - 16 (axi_rst_n)
+     - 4
      - 6 (pix_ready)
      - 0
      - 0
 
 The timing models as ``write_timing_model`` wrote them were optimistic at
 every corner and mode. The following table, from the log of
-``scripts/view_margins.py`` on run r23's layout, gives per transition the
-worst optimism of the model and its port, the same at the ports other than
-the resets and the three outputs that ``axi_rst_n`` reaches in shift mode,
-the flat block's checks that the model did not make (the removal checks of
-the resets in shift mode), and the least and largest pessimism of the view.
-The model's shift-mode setup at ``s_axi_wready`` was 7.51 ns optimistic at
-slow.
+``scripts/view_margins.py`` on run r36's layout, gives per transition the
+worst optimism of the model and its port, the same at the ports that are
+neither resets nor outputs that a reset reaches in shift mode, the flat
+block's checks that the model did not make (the removal checks of the resets
+in shift mode), and the least and largest pessimism of the view.
 
 =====  ======  =====  ==========================  =====================  =====================  ==========================  ============================
 Mode   Corner  Check  Model, worst optimism (ps)  Model, elsewhere (ps)  Model, checks missing  View, least pessimism (ps)  View, largest pessimism (ps)
 =====  ======  =====  ==========================  =====================  =====================  ==========================  ============================
-func   slow    setup  8763 (axi_rst_n)            270 (s_axi_araddr[3])  0                      4                           1145 (rst_n)
-func   slow    hold   1794 (pix_ready)            1794 (pix_ready)       0                      5                           6 (edge_data[6])
-func   typ     setup  8031 (axi_rst_n)            161 (s_axi_araddr[3])  0                      5                           782 (rst_n)
-func   typ     hold   1044 (pix_ready)            1044 (pix_ready)       0                      5                           6 (rec_data[24])
-func   fast    setup  7639 (axi_rst_n)            102 (s_axi_araddr[3])  0                      5                           523 (rst_n)
-func   fast    hold   638 (pix_ready)             638 (pix_ready)        0                      5                           6 (rec_data[17])
-shift  slow    setup  8235 (axi_rst_n)            270 (s_axi_araddr[3])  0                      4                           654 (axi_rst_n)
-shift  slow    hold   1795 (pix_ready)            1795 (pix_ready)       4                      5                           6 (scan_out[5])
-shift  typ     setup  8134 (axi_rst_n)            161 (s_axi_araddr[3])  0                      5                           73 (axi_rst_n)
-shift  typ     hold   1046 (pix_ready)            1046 (pix_ready)       4                      5                           6 (scan_out[2])
-shift  fast    setup  8072 (axi_rst_n)            102 (s_axi_araddr[3])  0                      5                           54 (axi_rst_n)
-shift  fast    hold   638 (pix_ready)             638 (pix_ready)        4                      5                           6 (s_axi_rdata[28])
+func   slow    setup  8709 (axi_rst_n)            252 (s_axi_araddr[2])  0                      4                           11 (rec_data[27])
+func   slow    hold   1885 (pix_ready)            295 (pix_eol)          0                      5                           6 (scan_out[2])
+func   typ     setup  7990 (axi_rst_n)            153 (s_axi_araddr[2])  0                      4                           7 (rec_data[27])
+func   typ     hold   1127 (pix_ready)            181 (rec_data[3])      0                      5                           6 (s_axi_rdata[27])
+func   fast    setup  7604 (axi_rst_n)            98 (s_axi_araddr[2])   0                      5                           6 (s_axi_rdata[5])
+func   fast    hold   701 (pix_ready)             118 (rec_data[3])      0                      4                           5 (scan_out[7])
+shift  slow    setup  9048 (rst_n)                252 (s_axi_araddr[2])  0                      4                           295 (axi_rst_n)
+shift  slow    hold   1888 (pix_ready)            295 (pix_eol)          4                      4                           6 (rec_data[9])
+shift  typ     setup  8632 (rst_n)                153 (s_axi_araddr[2])  0                      4                           22 (rst_n)
+shift  typ     hold   1129 (pix_ready)            181 (rec_data[3])      4                      5                           6 (scan_out[1])
+shift  fast    setup  8412 (rst_n)                98 (s_axi_araddr[2])   0                      5                           16 (axi_rst_n)
+shift  fast    hold   701 (pix_ready)             118 (rec_data[3])      4                      4                           6 (pix_ready)
 =====  ======  =====  ==========================  =====================  =====================  ==========================  ============================
 
 In func mode the views check hold at ``rst_n`` and ``axi_rst_n``, with the
 arcs of the removal checks of shift mode, which the flat block does not: it
 has no clock edge to hold an asynchronous reset against. With the budgets'
-minimum delay of 0 ns the views give 0.765 ns and 0.417 ns there at slow, and
-0.207 ns and 0.133 ns at fast. The chip may leave that check out in func
+minimum delay of 0 ns the views give 0.826 ns and 0.377 ns there at slow, and
+0.270 ns and 0.123 ns at fast. The chip may leave that check out in func
 mode (``set_false_path -hold`` from the reset pins), as the block's own
 constraints do.
 
@@ -559,55 +559,55 @@ worst slack of every port group is the same in both.
      - Worst slacks
    * - func
      - slow
-     - 0.068
-     - 0.192
-     - 0.068
-     - 0.192
+     - 0.155
+     - 0.277
+     - 0.155
+     - 0.277
      - 0
      - 0
      - equal
    * - func
      - typ
-     - 1.288
-     - 0.151
-     - 1.288
-     - 0.151
+     - 1.356
+     - 0.158
+     - 1.356
+     - 0.158
      - 0
      - 0
      - equal
    * - func
      - fast
-     - 1.923
-     - 0.097
-     - 1.923
-     - 0.097
+     - 1.975
+     - 0.082
+     - 1.975
+     - 0.082
      - 0
      - 0
      - equal
    * - shift
      - slow
-     - 22.658
-     - 0.192
-     - 22.658
-     - 0.192
+     - 21.439
+     - 0.277
+     - 21.439
+     - 0.277
      - 0
      - 0
      - equal
    * - shift
      - typ
-     - 23.113
-     - 0.151
-     - 23.113
-     - 0.151
+     - 22.363
+     - 0.158
+     - 22.363
+     - 0.158
      - 0
      - 0
      - equal
    * - shift
      - fast
-     - 23.363
-     - 0.097
-     - 23.363
-     - 0.097
+     - 22.877
+     - 0.082
+     - 22.877
+     - 0.082
      - 0
      - 0
      - equal
@@ -623,17 +623,20 @@ in the following table. The order of each chain is written by the flow to
 ``build/ewc/reports/scan_chains.txt``.
 
 =======  ===========  ===================================  ================
-Chain    Clock        Ports                                Flip-flops (r23)
+Chain    Clock        Ports                                Flip-flops (r36)
 =======  ===========  ===================================  ================
-0        ``clk``      ``scan_in[0]``, ``scan_out[0]``      731
-1        ``clk``      ``scan_in[1]``, ``scan_out[1]``      731
-2        ``clk``      ``scan_in[2]``, ``scan_out[2]``      731
-3        ``clk``      ``scan_in[3]``, ``scan_out[3]``      731
-4        ``clk``      ``scan_in[4]``, ``scan_out[4]``      731
-5        ``clk``      ``scan_in[5]``, ``scan_out[5]``      731
-6        ``clk``      ``scan_in[6]``, ``scan_out[6]``      732
-7        ``axi_clk``  ``scan_in[7]``, ``scan_out[7]``      158
+0        ``clk``      ``scan_in[0]``, ``scan_out[0]``      746
+1        ``clk``      ``scan_in[1]``, ``scan_out[1]``      746
+2        ``clk``      ``scan_in[2]``, ``scan_out[2]``      746
+3        ``clk``      ``scan_in[3]``, ``scan_out[3]``      746
+4        ``clk``      ``scan_in[4]``, ``scan_out[4]``      746
+5        ``clk``      ``scan_in[5]``, ``scan_out[5]``      746
+6        ``clk``      ``scan_in[6]``, ``scan_out[6]``      746
+7        ``axi_clk``  ``scan_in[7]``, ``scan_out[7]``      178
 =======  ===========  ===================================  ================
+
+Each chain ends on a flip-flop without a reset, so that no clear reaches
+``scan_out``.
 
 The SRAMs have no BIST connection at the block's ports, so their arrays are
 tested from the functional ports.
@@ -651,46 +654,32 @@ clock-to-output delays inside ``ewc_fast.lib``, is therefore an estimate. The
 slow and typical figures rest on SRAM views at the same voltage and
 temperature as the cells.
 
-9 Release 1.2
-=============
+9 Changes from release 1.1
+==========================
 
-Release 1.2 adds the column window as a functional ECO on the layout of
-release 1.1. Its views are to be written by ``make window-views`` under
-``build/window/views/`` from the ECO's final database; in run r27 that step
-rebuilt release 1.1's stages in the window's folder instead, so no view of
-the ECO was made (the Makefile is fixed, not rerun). The ECO is
-not signed off (``runs/r25_r28_window_eco.rst``), so those views serve
-integration trials, and the signed-off hand-off stays that of release 1.1
-(sections 1 to 8, run r23). What changes for the chip is given in the
-following table.
+The column window of release 1.2, until then an ECO on release 1.1's layout,
+is part of the RTL from which the layout of run r36 is built, together with
+the clear on the clock of the registers that reach the other domain or a
+port. What changes for the chip is given in the following table.
 
 .. list-table::
    :header-rows: 1
    :widths: 20 80
 
    * - Item
-     - Change in release 1.2 (run r27)
+     - Change from release 1.1 (run r36)
    * - Register map
      - ``COLUMN_WINDOW`` at 0x1C (RW, reset 0x03FF0000), which gave DECERR up to
        release 1.1 (interface datasheet, section 3.2)
    * - ``ID``
      - reads 0x45574302; bits 7:0 are the revision
-   * - Abstract
-     - not compared: the ECO's abstract was not written in run r27. The ECO
-       keeps ports, pins, pin order and outline (frozen check, 7 of 7)
+   * - Resets
+     - the settings, counters, status and the state behind the valids and
+       readies clear one clock edge after the internal reset asserts, while
+       the valids and readies still fall at that edge (specification,
+       section 6)
    * - Scan chains
-     - 5,408 flops: chains 0 to 5 hold 747, chain 6 holds 748 and chain 7
-       (``axi_clk``) holds 178; the order is written to
-       ``build/window/reports/scan_chains.txt``. Chain 0 is broken in run
-       r27's final database (open item)
-   * - Netlist
-     - 1,400 cells added and 181 removed, 41 resized in place, no start cell
-       moved
-   * - Liberty
-     - not written in run r27; the ECO misses setup and recovery at slow
-       inside the block
-   * - GDS
-     - the routed ECO on the same outline; DRC and LVS pass (run r27)
-   * - Power
-     - 90.3 mW on the workload at typical, clock network 12.0 mW (89.9 and
-       11.9 mW in run r23)
+     - 5,400 flops: chains 0 to 6 hold 746 each and chain 7 (``axi_clk``)
+       178; every chain ends on a flop without a reset
+   * - Outline and pins
+     - unchanged: the same outline, pin placement script and pin order

@@ -63,6 +63,8 @@ r32    1e15581, window ECO               sign-off    +0.049      0            +0
 r33    f52f88b (clear arcs timed)        sign-off    -2.511      -364         +0.097    0         n/a    n/a           ``r33_r34_reset_clear_arcs.rst``
 r34    e7395ee                           ECO round   -0.657      -15.9        +0.097    n/a       n/a    n/a           ``r33_r34_reset_clear_arcs.rst``
 r35    e7395ee, ECO without removal      ECO round   -0.657      -15.9        +0.097    n/a       n/a    n/a           ``r33_r34_reset_clear_arcs.rst``
+r36    7454d26                           clock tree  +0.101      0            +0.099    n/a       n/a    n/a           ``r36_reset_clear_on_clock.rst``
+r36    7454d26 (empty build)             sign-off    +0.155      0            +0.082    0         0      n/a           ``r36_reset_clear_on_clock.rst``
 =====  ================================  ==========  ==========  ===========  ========  ========  =====  ============  ==============================
 
 RTL freeze
@@ -74,7 +76,10 @@ reason from a report, a review or a failing test, named in its commit. Three
 have followed: the settings queue of commit 3fcf6f2 (the failing bench run
 ``short``), on which run r10 is made; its registered pop in 8560d06 (run
 r10's tree-stage timing); and its assertions in bb13b84 (review finding
-R19). The last two are the RTL of runs r11 to r23.
+R19). The last two are the RTL of runs r11 to r23. Commit 7454d26 adds the
+column window's RTL, until then an ECO patch, and clears on the clock every
+register whose value reaches the other domain or a port (run r33's report,
+review finding R10); run r36 is made on it.
 
 Record of figures
 =================
