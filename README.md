@@ -95,7 +95,7 @@ Open:
   698 paths inside `clk` miss by up to 4.206 ns at slow in run r36, ending at datapath registers, registers held in
   the same reset, clock-gate enables and SRAM inputs. Whether such a late change can matter is not checked (R10).
 - Run r36's `make signoff` counted two failed steps: the record comparison, against run r23's committed figures (the
-  run's record is now committed), and the views, fixed as above.
+  run's record is now committed, and `make compare-record` passes on it), and the views, fixed as above.
 - Branches are not balanced against their load: a one-register part reaches its register about 0.3 ns sooner at slow
   than a full part (R24), and gates of one register cost more power than they save (R25, an RTL change).
 - The reset nets are still buffered by repair at placement; a planned reset tree was not built. The reset to
