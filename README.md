@@ -4,7 +4,7 @@ CarabidBeetle-EWC is the edge-width checker channel of a die-to-database photoma
 It takes one 1,024-pixel sub-swath of the rasterized, anti-aliased 8-bit reference image at four pixels per clock,
 finds every edge to 1/64 pixel, measures feature widths and gaps along the row and down the column, and reports the
 measurements outside the programmed limits. It is hardened flat as one IHP SG13G2 macro (`ewc`) at 142 MHz, with
-about 31,000 logic cells, three profile engines and eight two-port SRAMs.
+about 33,500 logic cells, three profile engines and eight two-port SRAMs.
 
 **Current layout: run r36, signed off (SIGNOFF PASS, every own check passed).** The layout is built from synthesis
 with the column window of release 1.2 in the RTL, and with every register whose value reaches the other clock domain
