@@ -141,8 +141,8 @@ It runs the reference model's self-checks, `signoff run signoff/ewc.toml --only 
 the flow through global placement, the floorplan check (outline, utilization, 10 um macro keep-outs, orientation, pin
 sides, routing layers, and the placed design's eight chains with the clock of every flop on them) and its planted
 test, the supply and four-state reset checks, `signoff run --early` on the placed database, and the reset path check
-on the placed database with its planted test. It took 9 min 35 s on 8 threads here (a clean clone of commit ec3928f,
-empty HOME, beside a flow run of 8 threads).
+on the placed database with its planted test. It took 11 min 8 s on 8 threads here (a clean clone of commit 785a851,
+empty HOME), and 9 min 35 s for commit ec3928f beside a flow run of 8 threads.
 
 The main targets are given below. Each stage saves its database under `build/ewc/results/` and is redone only when
 the content of its inputs changes.
