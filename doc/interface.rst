@@ -196,7 +196,9 @@ A read and a write of one register taken at the same edge                   the 
 A write to a setting during a frame                                         used from the next frame that starts after the write
 A write at the edge that accepts a frame's first group                      used from the frame after that one
 A counter read while it counts                                              the value at the edge that takes the read address
-A counter event at the edge where ``CONTROL.CLEAR`` acts                    lost; the counter reads 0 after the clear
+A counter event at the edge where ``CONTROL.CLEAR`` acts                    lost; the counter reads 0 after the clear.
+                                                                            ``EDGE_COUNT`` and ``RECORD_COUNT`` also lose the words
+                                                                            and records written at that edge
 ``STATUS`` write of 1 that acts at the edge that sets the same bit          the bit stays set
 A flush request during a row                                                the flush starts after the row's last group
 A flush request during a flush                                              ignored
@@ -205,8 +207,8 @@ A reset of ``axi_clk`` during a write or read                               the 
 A reset of ``clk`` during a flush                                           the flush ends
 A command that acts before the ``clk`` edge that ends a reset of ``clk``    dropped; one that acts at that edge takes effect one
                                                                             cycle later
-A reset of ``axi_clk`` while a flush waits for the row end                  the flush still starts at the row end, and
-                                                                            ``CONTROL.FLUSH`` reads 1 until it has ended
+A reset of ``axi_clk`` while a flush is pending or running                  the flush still starts at the row end and runs to its
+                                                                            end, and ``CONTROL.FLUSH`` reads 1 until it has ended
 ``COLUMN_WINDOW`` written at the edge that accepts a frame's first group    not included in that frame's copy, used from the next
                                                                             frame that starts after the write
 ``COLUMN_WINDOW`` written during a frame                                    used from the next frame that starts after the write,
